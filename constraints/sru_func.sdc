@@ -1,0 +1,4 @@
+# Bacolod-SRU functional mode
+
+set sru_mode func
+source constraints/sru_common.sdc

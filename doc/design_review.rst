@@ -1,0 +1,137 @@
+Bacolod-SRU design review
+=========================
+
+The plan was reviewed twice before design work, against the requirements alone. Each finding
+below was worked as a concrete failing case. The specification carries every fix, and the last
+column names the test or run that covers it. Test names are the testbench runs
+(``+test=NAME``), and runs are the records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 7 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - Linear probing at three quarters full costs 8.5 reads a miss and 2.5 a hit, which caps
+       lookup near 1.0 IDs a cycle. A lost arbitration also cost five cycles.
+     - high
+     - Double hashing with an odd key-derived step. Each bank broadcasts its grant at stage 4,
+       so a refused request replays three cycles after issue.
+     - ``throughput`` (whole chunk and the window from 1,434 to 1,536 nodes); the cycle-level
+       estimate of the reference model
+   * - DR-02
+     - A new key read one cycle behind its own insert matches through the bypass before the
+       allocator has numbered it, and takes local ID 0.
+     - high
+     - The second read registers a pending hit and takes the local ID from the allocator's
+       result one cycle later.
+     - ``hazards``; the bank pipeline model
+   * - DR-03
+     - Degree counters of nodes 5 and 9 share a word. Two updates in consecutive cycles read
+       the same old word, and the second write restores the first counter's old value.
+     - high
+     - Every counter write masks its own 16-bit field, and updates of one counter forward.
+     - ``hazards``
+   * - DR-04
+     - With ``m_node_tready`` low, IDs already in the lanes keep inserting and a finite
+       collector drops pairs. Refusing at the allocator leaves a hole in a probe sequence.
+     - high
+     - Collector credits per bank, taken at the grant. A read without a credit is refused like
+       a lost arbitration.
+     - ``backpressure``; both Murphi models with a small collector
+   * - DR-05
+     - A chunk of 4,096 distinct IDs fills all 2,048 slots, wraps the counter, and the next new
+       ID probes forever.
+     - high
+     - The allocator stops at the node limit, over-limit misses retire without a write, their
+       edges are dropped, and edges past the edge limit are consumed until ``tlast``. Both
+       streams report the error.
+     - ``limits``
+   * - DR-06
+     - Nothing cleared the tables after reset, after BIST or after a short chunk.
+     - high
+     - A clean flag and sweeps of the hash and degree banks after reset, after every lookup or
+       output, and after every BIST run.
+     - ``resets``, ``limits`` (one-edge chunk then its IDs again), ``bist_abort``; gate-level
+       runs from random and all-ones starts
+   * - DR-07
+     - A reset of one domain alone leaves the two copies of the configuration different, and a
+       transfer at the reset edge is lost.
+     - medium
+     - Reload after ``rst_n``, update after ``preset_n``; ready outputs fall as soon as their
+       reset asserts.
+     - ``resets``
+   * - DR-08
+     - At ``REPLAY_DEPTH`` 4 lookup settles near 1.1 to 1.3 IDs a cycle.
+     - medium
+     - The specification derives the smallest depth that sustains 1.5 IDs a cycle, and the
+       chosen depth lies between it and 12.
+     - Reference model estimate at depths 4 to 12; ``throughput`` at the built depth
+   * - DR-09
+     - A clock trunk fed from the west end puts slice 7 up to 190 ps after slice 0 at the slow
+       corner.
+     - high
+     - An unloaded spine to the centre and a balanced tree to the eight slice taps.
+     - Clock tree run; sign-off clock check at SS and FF
+   * - DR-10
+     - Nine bumps a rail give 2.8 to 4.8% of drop with feeds under the pads.
+     - high
+     - Dense power-only M8 and M9 meshes with via arrays, feeds on every strap under each pad,
+       clock gating.
+     - Sign-off IR with the bump feed points and power-virus activity
+   * - DR-11
+     - Requests and responses need about 920 wires on M6 at the centre against about 840
+       tracks.
+     - high
+     - Layer plan with requests on M6, responses and middle-band buses on M4 and M6, collector
+       and reassembly in two halves, fixed M6 strap pitch.
+     - Global route of the first placement with the full grid
+   * - DR-12
+     - The allocator round trip with a carry chain after the flags misses by about 37 ps at LVT.
+     - high
+     - Precomputed counter sums, thermometer counts and one-hot selects.
+     - Setup at SS on the synthesized netlist and at placement
+   * - R2-1
+     - A short chunk's scatter overwrites the CSR memory while the previous chunk's columns
+       wait behind a stalled ``m_csr``.
+     - high
+     - A chunk's scatter waits until the previous chunk's CSR status beat is accepted, and the
+       output keeps its own copy of the counts.
+     - ``backpressure``
+   * - R2-2
+     - Over-limit misses never return their collector credit, so the banks finally stop.
+     - high
+     - Every result that puts no pair in the collector returns its credit at stage 5, over
+       limit included.
+     - ``hazards`` (many over-limit misses per bank, then good chunks)
+   * - R2-3
+     - The degree sweep clears row offsets before the output has read them, and may clear a
+       cursor before its write-back lands.
+     - high
+     - The degree sweep starts only after the last cursor write and the last offset read. The
+       offsets sent are 0 followed by the advanced cursors.
+     - ``limits``, ``backpressure``
+   * - R2-4
+     - Pairs that wait for a full beat or for the end of the chunk hold all of one bank's
+       credits, and lookup hangs.
+     - high
+     - The collector never waits for a full beat or for ``tlast``; the end of a chunk is a
+       separate status beat.
+     - ``hazards`` (four IDs of two edges in one home bank)
+   * - R2-5
+     - A dropped edge leaves an older chunk's edge in staging, and scatter uses it.
+     - high
+     - Staging carries a valid bit, written as 0 for a dropped edge, and scatter skips such
+       entries.
+     - ``limits``
+   * - R2-6
+     - Starting memory BIST during a chunk lets the lanes compare against test patterns and
+       resume mid-chunk afterwards.
+     - high
+     - A BIST request stops new chunks, waits until the started chunk has left, then clears the
+       clean flag and starts. ``rst_n`` ends a chunk that cannot finish.
+     - ``bist_abort``

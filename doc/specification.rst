@@ -1,0 +1,307 @@
+Bacolod-SRU specification
+=========================
+
+Bacolod-SRU is the subgraph reindex unit of a GNN training accelerator. It renumbers the nodes
+of one sampled minibatch chunk. Global node IDs arrive as edges from the sampler, every ID is
+looked up in an on-chip hash table, new nodes get dense local IDs, and the chunk leaves as a
+node map and as a CSR adjacency in local IDs. The accelerator carries sixteen copies, one per
+sampling cluster. The block is one flat level in ASAP7 at 1.0 GHz with 14 SRAM macros.
+
+What you can observe at the ports and registers is given in the Bacolod-SRU interface
+document. This specification says how the block produces it, and derives its sizes, margins,
+floorplan and clocking.
+
+Data flow
+---------
+
+A chunk holds up to 2,048 edges and 1,536 distinct nodes. It passes through four phases.
+
+1. Lookup. Each input beat carries four edges, so eight IDs. ID ``k`` of the beat goes to lane
+   ``k``: the source of edge ``e`` to lane ``2e`` and its destination to lane ``2e+1``. Each lane
+   hashes its ID and probes the hash table. A hit returns the local ID. A miss inserts the ID
+   with the next local ID from one shared counter, and the pair leaves on the node map stream.
+   The two results of each edge meet in the reassembly buffer, which writes the edge to the
+   staging memory at its edge index and counts the degree of its destination.
+2. Prefix. The degree counters are turned into exclusive row offsets, 16 counters a cycle, and
+   written back as scatter cursors.
+3. Scatter. The staging memory is read in edge order. The source local ID of each kept edge is
+   written to the CSR memory at its destination's cursor, which then advances.
+4. Output. The CSR stream sends the row offsets (0 followed by the advanced cursors), then the
+   column indices from the CSR memory, then a status beat.
+
+The hash banks are cleared by a sweep when lookup ends, overlapping prefix and scatter. The
+degree banks are cleared once the output has read the last row offset and the last cursor
+write has landed, overlapping the column output. A clean flag is set when both sweeps are done
+and cleared when a chunk starts, and a chunk starts only while it is set. The next chunk's
+lookup can therefore overlap the previous chunk's column output, and its scatter waits until
+the previous chunk's CSR status beat has been accepted, so that the CSR memory is never
+overwritten before it has been sent.
+
+Limits
+~~~~~~
+
+Once the node limit has been numbered, the allocator numbers no more. A miss found then is
+answered over limit, is not written, and retires from its lane, and its edge is written to
+staging with its valid bit clear and is not counted. Scatter skips such entries, so the CSR
+contains exactly the kept edges even where staging still holds an edge of an earlier chunk at
+the same index. Edges at or above the edge limit are consumed without lookup until the chunk's
+last beat. The table therefore never holds more than 1,536 keys, every probe sequence ends,
+and a bad chunk finishes and leaves the block ready for the next one.
+
+Hash table
+----------
+
+The table has 2,048 slots in eight banks of one ``fakeram_256x64`` each. Slot ``g`` lives in
+bank ``g[2:0]`` at row ``g[10:3]``. An entry holds the key in bits [31:0], the local ID in
+[42:32] and a valid bit in [43]. Bits [63:44] are written as zero.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+The table uses double hashing. The home slot and the step are two 11-bit hashes of the key
+``x``, each bit the parity of ``x`` under a fixed mask:
+
+.. math::
+
+   \mathrm{home}_i = \bigoplus (x \wedge H_i), \qquad
+   \mathrm{step}_i = \bigoplus (x \wedge S_i), \qquad \mathrm{step}_0 = 1
+
+Probe ``p`` visits slot ``home + p * step`` modulo 2,048. Because the step is odd, a probe
+sequence visits all 2,048 slots before it repeats, and consecutive probes of one key go to
+different banks.
+
+.. list-table:: Hash masks
+   :header-rows: 1
+   :widths: 10 30 30
+
+   * - i
+     - H_i
+     - S_i
+   * - 0
+     - 0xDABB4923
+     - (bit is 1)
+   * - 1
+     - 0xAAD536D8
+     - 0xD4D3DB97
+   * - 2
+     - 0x81C3E30A
+     - 0xDFBA396C
+   * - 3
+     - 0xE22B13FB
+     - 0x163615E1
+   * - 4
+     - 0x38D5B0EA
+     - 0x90FA5C72
+   * - 5
+     - 0x7B6C87C2
+     - 0xFB3A6E82
+   * - 6
+     - 0x579851E5
+     - 0xBC4F918B
+   * - 7
+     - 0x1E6C2259
+     - 0x31ECFC62
+   * - 8
+     - 0xB8CFFB24
+     - 0x7BA0B1C9
+   * - 9
+     - 0x4BB82839
+     - 0x0339E234
+   * - 10
+     - 0xC4DD5503
+     - 0x92A5DC21
+
+The 21 masks are linearly independent over GF(2), so for random keys the home slot and the step
+are uniform and independent. Each hash bit is an XOR of 13 to 20 key bits, four levels of
+two-input XOR, which fits the hash stage with room to spare.
+
+Probe cost
+~~~~~~~~~~
+
+With uniform double hashing at load factor :math:`\alpha`, a miss costs
+:math:`1/(1-\alpha)` reads and a hit :math:`(1/\alpha)\ln(1/(1-\alpha))`. At three quarters
+full that is 4 reads for a miss and 1.85 for a hit, where linear probing would cost 8.5 and
+2.5. In a chunk of 1,536 nodes over 2,048 edges, 1,536 of the 4,096 IDs are first sightings.
+The mean cost over the chunk, with the load growing from 0 to 0.75, is about 1.9 reads an ID,
+and about 3.0 reads an ID in the last stretch near three quarters full. Eight banks give at most
+8 reads a cycle, less the cycles taken by insert writes and by lost arbitration, so the read
+bandwidth supports well over 1.5 IDs a cycle. The staging memory takes one edge a cycle, so
+lookup can never exceed two IDs a cycle.
+
+Lookup pipeline
+---------------
+
+Each lane has a replay queue of ``REPLAY_DEPTH`` entries. An entry holds the key, the beat slot
+and edge index of its edge, its current slot and its step, and it stays in the queue until its
+result returns. The lane issues at most one request a cycle, from the oldest entry that is
+ready.
+
+.. list-table:: Probe without contention
+   :header-rows: 1
+   :widths: 8 14 18 60
+
+   * - Cycle
+     - Stage
+     - Place
+     - Work
+   * - 0
+     - accept
+     - lane
+     - Beat accepted, ID registered in the lane
+   * - 1
+     - hash
+     - lane
+     - Home slot and step computed, entry written to the replay queue
+   * - 2
+     - issue
+     - lane
+     - Oldest ready entry selected into the request register
+   * - 3
+     - arbitrate
+     - bank
+     - Request crosses the strip, the bank arbiter grants one, the macro captures the address
+   * - 4
+     - compare
+     - bank
+     - Macro read, key compare, bypass against the pending insert, result registered, grant
+       broadcast to the lanes
+   * - 5
+     - allocate
+     - allocator and bank
+     - Insert flags of all banks reach the allocator, which numbers them; the bank's write is
+       captured
+   * - 6
+     - respond
+     - lane
+     - Response crosses the strip, the lane registers hit or miss with the local ID
+
+A probe thus takes seven cycles from arrival to its result when nothing contends, for every
+lane and bank pair. The far lane and bank pairs get no extra stages.
+
+Replays
+~~~~~~~
+
+A request is replayed for four causes. It lost arbitration to another lane's request for the
+same bank, which includes a same-key insert that lost in the same cycle. It found no collector
+credit. It found its slot held by another key (collision), in which case it moves on to
+``slot + step``. The fourth cause is a bank port taken by an insert write, which the arbiter
+treats like a lost arbitration. Each bank broadcasts its granted lane at stage 4, so a refused
+request is ready again three cycles after issue. A replayed same-key loser then finds the
+winner's entry written, or pending, and hits.
+
+Pending inserts
+~~~~~~~~~~~~~~~
+
+A bank that writes an insert takes its port at the end of stage 5, and its arbiter grants no
+read in that cycle. Between its compare and its write an insert is pending. A read granted one
+cycle behind it reads the slot before the write, so it compares against the bank's stage-5
+register. With the same key it becomes a pending hit and takes the local ID from the
+allocator's result one cycle later, or is answered over limit if the insert got no number. With
+another key it is a collision. A read two cycles behind finds the write in the macro. Without
+the bypass one key could get two local IDs and two keys could take one slot.
+
+Allocator
+~~~~~~~~~
+
+The allocator numbers up to eight inserts and advances the counter within stage 5, across half
+the strip and back. It forms counter plus ``k`` for ``k`` from 0 to 8 from the counter register
+while the flags travel, together with the flags that say whether each of these values is below
+the node limit. When the flags arrive it turns them into thermometer counts and selects each
+bank's number and the next counter value one-hot, so no carry chain follows the flags. Banks
+are numbered in bank order within a cycle.
+
+Node map credits
+~~~~~~~~~~~~~~~~
+
+The node map collector has a fixed number of entries, and a full collector must never meet an
+insert. Each bank arbiter holds 4 collector credits and grants a read only with a credit in
+hand. A hit, a collision or an over-limit answer returns its credit at stage 5, and an insert's
+credit returns when its pair leaves the collector. The collector holds 32 pairs, eight banks
+times four credits, so it cannot overflow. It sends a beat as soon as it holds a pair, and
+never holds pairs back for a full beat or for the end of the chunk, so pairs wait only for
+``m_node_tready``. Back-pressure on ``m_node`` therefore stops inserts before any compare and
+never leaves a hole in a probe sequence.
+
+Back end
+--------
+
+Results return to the lanes out of order. The reassembly buffer holds 16 beat slots of four
+edges. It keeps the first result of each edge until the second arrives, then writes the edge to
+the staging memory, a ``fakeram7_2048x39`` holding source and destination local IDs and a valid
+bit in 23 of its 39 bits, and increments the destination's degree. Edge admission stalls until
+the beat slot that a new beat needs is free.
+
+The four degree banks are ``fakeregfile_128x64`` with one read and one write port and four
+16-bit counters a word. Local ID ``l`` maps to bank ``l[1:0]``, field ``l[3:2]`` and row
+``l[10:4]``, so one row of all four banks holds 16 consecutive local IDs and the prefix reads
+16 counters a cycle. Counting and scatter are read, modify and write loops over two cycles.
+Both forward from the write to a read of the same counter, and every counter write sets
+``wmask_in`` to its own 16-bit field, so that an update never writes back a stale neighbour in
+the same word. The CSR memory is a second ``fakeram7_2048x39``.
+
+Clocks, resets and test
+-----------------------
+
+The three clocks are asynchronous. Configuration registers live in the ``pclk`` domain and
+reach the core as quasi-static values captured under a synchronized four-phase handshake. The
+core takes a working copy at the first beat of each chunk. After ``rst_n`` ends the core
+requests a reload, and after ``preset_n`` ends the APB side sends an update, so the two copies
+never disagree after a reset of one domain. Status returns through a snapshot handshake that
+repeats continuously. Every synchronizer and clock gate is a wrapper module.
+
+Core logic uses synchronous resets from a reset synchronizer, so that every core flop can
+become an ASAP7 scan flop, which has no asynchronous reset. ``s_edge_tready`` and
+``apb_pready`` are gated by the raw reset pin of their domain, so they fall as soon as it
+asserts. The TAP keeps its asynchronous ``trst_n``.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A reset must be long enough to clear every pipeline and handshake of its domain.
+``rst_n`` asserts the core reset at once through the synchronizer, and every core register
+takes its reset value at the next ``clk`` edge. The longest chain that must clear is a
+handshake whose core-side flops must all see the reset, which takes one edge after assertion.
+Four ``clk`` cycles leave margin for the synchronizer's two release stages, so ``rst_n`` must
+stay low for at least 4 ``clk`` cycles. ``preset_n`` must stay low for at least 4 ``pclk``
+cycles for the same reason. ``trst_n`` clears the TAP asynchronously and has no minimum beyond
+the cell's pulse width.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs a March C- sequence on all 14 macros in parallel at the core clock, over
+addresses 0 to 2,047; each collar acts only where the address fits its macro. A run is 10
+operations an address, about 20,500 cycles. A sequencer in the west block drives a collar in
+each SRAM wrapper, and each collar has its own registered address, data and compare, so far
+macros get their own pipeline stages in ``mbist`` mode. The run request and the status cross
+between ``tck`` and ``clk`` through synchronized handshakes. A run starts only when the core is
+idle, and the sweeps of both tables follow every run, aborted ones too. The collar select is
+driven by one kit buffer, whose output is held at 0 by case analysis in ``func`` and at 1 in
+``mbist``.
+
+Scan
+~~~~
+
+Scan uses eight chains, seven on ``clk`` and one on ``pclk``, stitched by location after the
+first global placement. The TAP is not scanned, and no chain ends on the first stage of a
+synchronizer. In ``shift`` mode ``clk`` and ``pclk`` run at 10 ns.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk 1 ns, pclk 10 ns, tck 40 ns
+     - scan_en 0, scan_mode 0, collar select 0
+   * - shift
+     - clk 10 ns, pclk 10 ns, tck 40 ns
+     - scan_en 1, scan_mode 1
+   * - mbist
+     - clk 1 ns, pclk 10 ns, tck 40 ns
+     - scan_en 0, scan_mode 0, collar select 1

@@ -1,0 +1,26 @@
+// Two-flop synchronizer
+
+module sru_sync (
+  input  wire clk,
+  input  wire reset,
+  input  wire d,
+  output wire q
+);
+
+  reg sync_stage1;
+  reg sync_stage2;
+
+  // Sample the asynchronous input twice
+  always @(posedge clk) begin
+    if (reset) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule
