@@ -274,7 +274,9 @@ module sru_chunk_ctrl (
   end
 
   assign bist_grant  = (bist_state == BIST_GRANT);
+  // A chunk starts only once the previous node map, status beat included, has left. Otherwise
+  // short chunks behind a stalled m_node could stack status beats beyond the collector.
   assign lookup_open = clean & cfg_valid & cfg_enable & (bist_state == BIST_NONE)
-                     & ~(bist_request & bist_armed) & (front == FRONT_IDLE);
+                     & ~(bist_request & bist_armed) & (front == FRONT_IDLE) & node_map_idle;
 
 endmodule
