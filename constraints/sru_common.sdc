@@ -101,13 +101,14 @@ set_output_delay {*}$tap_outside -max 16000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # Scan data
-# The tester drives chain inputs and samples chain outputs with 30% of the shift period on
-# each side; chain 7 shifts on pclk, the others on clk.
+# The tester drives chain inputs and samples chain outputs with 30% of the shift clock's
+# period on each side; chain 7 shifts on pclk, the others on clk.
+set scan_core_delay [expr {0.3 * $clk_period}]
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 3000 $scan_core_in
+set_input_delay {*}$core_outside -max $scan_core_delay $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
-set_output_delay {*}$core_outside -max 3000 $scan_core_out
+set_output_delay {*}$core_outside -max $scan_core_delay $scan_core_out
 set_output_delay {*}$core_outside -min 0 $scan_core_out
 set_input_delay {*}$apb_outside -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
@@ -121,6 +122,10 @@ set reset_pins [get_ports {rst_n preset_n trst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 # Reset pins are asynchronous: no hold relation to any clock.
 set_false_path -hold -from $reset_pins
+# preset_n pulls apb_pready low without a clock edge so that no transfer completes in reset.
+# The APB master is reset by the same pin and samples pready only after its own reset ends,
+# so the 4.5 ns output budget of apb_pready does not apply to this path.
+set_false_path -from [get_ports preset_n] -to [get_ports apb_pready]
 
 # Clock domain crossings
 # Every crossing goes through a two-flop synchronizer or is held data qualified by a

@@ -3,7 +3,7 @@ include = "signoff/sru.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/sru.v"
+synth = "build/flow/synth.v"
 def = "build/final/sru.def"
 gds = "build/final/sru.gds"
 

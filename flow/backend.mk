@@ -1,0 +1,94 @@
+# Back-end stages: clock tree, routing, final database, GDS and hand-off views
+
+# Clock tree
+# The trunk is built by the flow itself: a spine from the west port to the
+# centre of the strip and a balanced tree to one tap per slice.
+export CTS_CLOCK_PORTS      = clk pclk tck
+export CTS_CORE_CLOCK       = clk
+export CTS_CLOCK_GATE_PATTERN = ICG*
+export CTS_BUFFER_PATTERN   = BUF*
+export CTS_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_SPINE_STEP       = 60
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_MACRO_BUFFER     = BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_MAX_SKEW         = 20
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_APPLY_NDR        = root_only
+export HOLD_SLACK_MARGIN    = 10
+
+# Routing
+# Capacity cuts by layer for global routing; M6 keeps most of its tracks for
+# the crossbar.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.1 M7 0.1
+export GRT_USAGE_LAYERS     = M2 M4 M6
+export GRT_M6_USAGE_MAX     = 85
+export DRT_END_ITERATION    = 64
+
+# Fill and final database
+export FILL_CELL_PATTERNS   = FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                              DECAPx*_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PHYSICAL_CELL_PATTERNS = FILLER* DECAP* TAPCELL*
+export FINAL_DIR           ?= $(abspath build/final)
+
+# GDS merge
+export KLAYOUT_TECH_FILE    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES            = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit ships no layout of the SRAM macros; they stay as their LEF pins.
+export GDS_ALLOW_EMPTY      = fake.*
+export GDS_PIN_DATATYPE     = 251
+
+# Hand-off views and ECO
+export VIEWS_SDC            = constraints/sru_func.sdc
+export VIEW_CORNERS         = slow fast
+export SIGNOFF_PARASITICS  ?= $(abspath build/signoff/sru/parasitics)
+export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+
+PYTHON_EXE ?= python3
+
+BACKEND_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/backend.mk)
+SETTING_VALUES   = $(foreach v,$(FLOW_SETTINGS) $(BACKEND_SETTINGS),$(v)=$($(v)))
+STAGE_INPUTS    += flow/backend.tcl flow/backend.mk
+
+.PHONY: cts route final gds views eco clock-report
+
+$(eval $(call stage,cts,detail_place.odb))
+$(eval $(call stage,global_route,cts.odb))
+$(eval $(call stage,detail_route,global_route.odb))
+$(eval $(call stage,fill,detail_route.odb))
+$(eval $(call stage,final,fill.odb))
+$(eval $(call stage,eco,final.odb))
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/detail_route.odb
+final: $(BUILD_DIR)/final.odb
+eco: $(BUILD_DIR)/eco.odb
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final.odb
+
+# Merged GDS
+$(eval $(call stamp,gds,flow/gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(GDS_FILES) $(COMMON_INPUTS) flow/backend.mk,$(SETTING_VALUES)))
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/gds.inputs $(FINAL_DIR)/$(DESIGN_NAME).def
+	$(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	grep -h "^\[stage\]" $(LOG_DIR)/gds.log || true
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+# Hand-off views, one corner a session
+VIEW_FILES = $(FINAL_DIR)/$(DESIGN_NAME).lef $(FINAL_DIR)/$(DESIGN_NAME).sdc \
+             $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef)
+$(eval $(call stamp,views,flow/views.tcl $(BUILD_DIR)/final.odb $(STAGE_INPUTS) $(VIEWS_SDC),$(SETTING_VALUES)))
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.inputs
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call pnr_command,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) > /dev/null \
+	    || { tail -30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -h "^\[stage\]" $(LOG_DIR)/views_$$corner.log || true; \
+	done
+	touch $@
+views: $(BUILD_DIR)/views.done
+
+# Clock skew and insertion by slice
+CLOCK_REPORT_STAGE ?= detail_route
+clock-report: $(BUILD_DIR)/$(CLOCK_REPORT_STAGE).odb
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) \
+	  $(call pnr_command,scripts/clock_report.tcl,$(LOG_DIR)/clock_report_$(CLOCK_REPORT_STAGE).log) > /dev/null; \
+	  status=$$?; sed -n '/^\[clock\]/p' $(LOG_DIR)/clock_report_$(CLOCK_REPORT_STAGE).log; exit $$status

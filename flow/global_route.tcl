@@ -1,0 +1,122 @@
+# Global routing
+
+source [file join [file dirname [info script]] backend.tcl]
+
+read_routed_stage cts
+
+# Cut routing capacity by layer
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion_file $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+
+# Repair timing on the global routes at both corners
+estimate_parasitics -global_routing
+report_corner_figures global_route_first
+global_route -start_incremental
+repair_both_corners
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corner_figures global_route
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/global_route_hold.rpt
+report_wire_length -summary -global_route
+
+# Count the overflow left by the router
+# Each marker in the congestion report is one gcell edge over capacity.
+set overflow 0
+if {[file exists $congestion_file]} {
+  set stream [open $congestion_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp -nocase {overflow|congestion} $line] && ![regexp {^\s*#} $line]} {
+      incr overflow
+    }
+  }
+  close $stream
+}
+report_figure global_route_overflow $overflow
+
+# Count the wires that cross the centre of the strip, layer by layer
+# A guide box that spans the cut holds one wire of its net on that layer.
+# Tracks under supply straps are taken off the layer's capacity.
+set guide_file $::env(RESULTS_DIR)/global_route.guide
+write_guides $guide_file
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set core [$block getCoreArea]
+set west_edge [expr {[$core xMin] + [um $::env(FP_WEST_WIDTH)]}]
+set cut_x [expr {($west_edge + [$core xMax]) / 2}]
+
+set crossing {}
+set stream [open $guide_file]
+while {[gets $stream line] >= 0} {
+  if {[llength $line] == 5} {
+    lassign $line x1 y1 x2 y2 layer
+    if {$x1 < $cut_x && $x2 > $cut_x} {
+      dict incr crossing $layer
+    }
+  }
+}
+close $stream
+
+set usage_report [open $::env(REPORTS_DIR)/centre_usage.rpt w]
+puts $usage_report [format "%-6s %8s %8s %8s %8s" layer wires tracks blocked usage%]
+set failed 0
+foreach name $::env(GRT_USAGE_LAYERS) {
+  set layer [$tech findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  set tracks {}
+  for {set pattern 0} {$pattern < [$grid getNumGridPatternsY]} {incr pattern} {
+    lassign [$grid getGridPatternY $pattern] origin count step
+    for {set index 0} {$index < $count} {incr index} {
+      set y [expr {$origin + $index * $step}]
+      if {$y >= [$core yMin] && $y <= [$core yMax]} {
+        lappend tracks $y
+      }
+    }
+  }
+  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box xMin] > $cut_x || [$box xMax] < $cut_x} {
+          continue
+        }
+        foreach y $tracks {
+          if {$y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+            dict set blocked $y 1
+          }
+        }
+      }
+    }
+  }
+  set free [expr {[llength $tracks] - [dict size $blocked]}]
+  set wires [expr {[dict exists $crossing $name] ? [dict get $crossing $name] : 0}]
+  set usage [expr {$free > 0 ? 100.0 * $wires / $free : 100.0}]
+  puts $usage_report [format "%-6s %8d %8d %8d %8.1f" $name $wires [llength $tracks] [dict size $blocked] $usage]
+  report_figure centre_${name}_usage_pct [format "%.1f (%d wires on %d free tracks)" $usage $wires $free]
+  if {$name eq "M6" && $usage > $::env(GRT_M6_USAGE_MAX)} {
+    set failed 1
+  }
+}
+close $usage_report
+
+if {$overflow > 0 || $failed} {
+  write_db $::env(RESULTS_DIR)/global_route_failed.odb
+  error "global_route: $overflow overflow markers, M6 usage at the centre over $::env(GRT_M6_USAGE_MAX)%"
+}
+
+write_stage global_route

@@ -1,0 +1,15 @@
+# Layout picture of the placed design
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_def $::env(RESULTS_DIR)/detail_place.def
+
+# Draw cells, macros and pins without the power grid
+set die_width [dbu_to_um [[[ord::get_db_block] getDieArea] dx]]
+foreach {file width} [list $::env(RESULTS_DIR)/place.png $::env(PICTURE_WIDTH_PX) \
+                       $::env(PICTURE_DOC_FILE) $::env(PICTURE_DOC_WIDTH_PX)] {
+  file mkdir [file dirname $file]
+  save_image -resolution [expr {$die_width / $width}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
+}
