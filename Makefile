@@ -6,6 +6,7 @@ export NUM_THREADS
 
 include flow/config.mk
 include tools/tools.mk
+include tools/checks.mk
 
 export RESULTS_DIR = $(abspath $(BUILD_DIR))
 export REPORTS_DIR = $(RESULTS_DIR)/reports
@@ -13,7 +14,7 @@ export LOG_DIR     = $(RESULTS_DIR)/logs
 export SYNTH_NETLIST    = $(RESULTS_DIR)/synth.v
 export SYNTH_STAGES_DIR = $(RESULTS_DIR)/synth_stages
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: all synth floorplan place check-place check-floorplan check-floorplan-fault clean-flow FORCE
 all: place
 
 # Content stamps
@@ -69,6 +70,15 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.inputs
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 $(BUILD_DIR)/detail_place.def: $(BUILD_DIR)/detail_place.odb
 
+# Placement checks: unconstrained endpoints, macros, supply pins, SDC names
+check-place: $(BUILD_DIR)/detail_place.odb
+	CHECK_DEF=$(RESULTS_DIR)/detail_place.def \
+	  $(call viewer_command,flow/place_check.tcl,$(LOG_DIR)/place_check.log) > /dev/null \
+	  || { grep -h "FAIL\|rror" $(LOG_DIR)/place_check.log; exit 1; }
+	@if grep -h "not found" $(LOG_DIR)/place_check.log | grep -v "object 'NULL'"; then \
+	  echo "FAIL: a constraint matches nothing"; exit 1; fi
+	grep -h "^\[stage\]\|^check_place" $(LOG_DIR)/place_check.log
+
 # Floorplan and scan check
 check-floorplan: $(BUILD_DIR)/detail_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/floorplan.def \
@@ -87,3 +97,8 @@ check-floorplan-fault: $(BUILD_DIR)/detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.inputs $(BUILD_DIR)/synth.v
+
+# Back end stages, project checks and protocol models
+-include flow/backend.mk
+include scripts/checks.mk
+include model/murphi/model.mk

@@ -11,6 +11,13 @@ setup_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the BIST collar select buffer, whose output pin holds the mode by case analysis
+foreach inst [$block getInsts] {
+  if {[string match *u_bist_sel_buf [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Sum the synthesized cell and macro area
 set cell_area 0.0
 set macro_area 0.0

@@ -1,0 +1,72 @@
+# Project checks
+
+PYTHON        ?= python3
+CHECK_DIR      = build/checks
+CELL_MODELS    = $(CHECK_DIR)/cells.v
+CELL_SUMMARY   = $(CHECK_DIR)/cells.json
+MACRO_MODELS   = $(foreach m,$(MACRO_NAMES),tb/models/$(m).v)
+RTL_MODELS     = $(sort $(wildcard tb/models/*.v))
+SYNTH_NETLIST_FILE = $(BUILD_DIR)/synth.v
+PLACED_NETLIST = $(CHECK_DIR)/detail_place.v
+FINAL_NETLIST  = build/final/sru.v
+
+# The layout checks take the final netlist once it exists, else the
+# netlist of the placed and stitched design.
+LAYOUT_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+
+# Chain that the fault target breaks, and the register whose reset it drops
+SCAN_FAULT_CHAIN  ?= 0
+RESET_FAULT       ?= sru_csr_output.v:m_csr_tvalid
+
+.PHONY: checks check-scan check-scan-fault check-reset-rtl check-reset-netlist check-reset-fault \
+        check-vt-synth check-vt-layout
+
+checks: check-floorplan check-scan check-scan-fault check-reset-rtl check-reset-netlist \
+        check-reset-fault check-vt-synth check-vt-layout
+
+# Cell models and summary from the slow-corner Liberty
+$(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/liberty_models.py --out $@ --json $(CELL_SUMMARY) \
+	  --liberty $(WC_NLDM_LIB_FILES) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+$(CELL_SUMMARY): $(CELL_MODELS)
+
+# Netlist of the placed design
+$(PLACED_NETLIST): NUM_THREADS = $(CHECK_THREADS)
+$(PLACED_NETLIST): $(BUILD_DIR)/detail_place.def scripts/def_netlist.tcl
+	@mkdir -p $(CHECK_DIR) $(CHECK_DIR)/logs
+	CHECK_DEF=$(abspath $<) CHECK_NETLIST=$(abspath $@) \
+	  $(call viewer_command,scripts/def_netlist.tcl,$(abspath $(CHECK_DIR)/logs/def_netlist.log)) > /dev/null \
+	  || { tail -20 $(CHECK_DIR)/logs/def_netlist.log; exit 1; }
+
+# Scan shift through every chain
+check-scan: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --cells $(CELL_SUMMARY) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --sim "$(check_sim)" --work $(CHECK_DIR)/scan \
+	  --chains $(SCAN_CHAINS) --pclk-chain $(SCAN_PCLK_CHAIN)
+
+# Break one chain in a copy; passes when the simulation catches it
+check-scan-fault: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --cells $(CELL_SUMMARY) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --sim "$(check_sim)" --work $(CHECK_DIR)/scan_fault \
+	  --chains $(SCAN_CHAINS) --pclk-chain $(SCAN_PCLK_CHAIN) --break-chain $(SCAN_FAULT_CHAIN)
+
+# Four-state reset: RTL, netlist, and a copy without one reset
+check-reset-rtl:
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
+	  --work $(CHECK_DIR)/reset_rtl
+
+check-reset-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/reset_x.py --design $(CELL_MODELS) $(MACRO_MODELS) $(LAYOUT_NETLIST) \
+	  --sim "$(check_sim)" --work $(CHECK_DIR)/reset_netlist
+
+check-reset-fault:
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
+	  --work $(CHECK_DIR)/reset_fault --seeds 1 --drop-reset $(RESET_FAULT)
+
+# Threshold voltage share
+check-vt-synth: $(SYNTH_NETLIST_FILE)
+	$(PYTHON) scripts/vt_share.py --netlist $< --max-slvt $(SYNTH_SLVT_MAX_PCT)
+
+check-vt-layout: $(LAYOUT_NETLIST)
+	$(PYTHON) scripts/vt_share.py --netlist $< --max-slvt $(SYNTH_SLVT_MAX_PCT)
