@@ -102,3 +102,17 @@ clean-flow:
 -include flow/backend.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+
+# Continuous integration
+# Function checks from the sources, the flow through placement with its checks,
+# equivalence of the placed netlist, and the early sign-off of the placed design.
+CI_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early
+ci: ci-function check-place check-floorplan check-floorplan-fault equiv ci-early
+
+ci-function:
+	signoff run signoff/sru.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(NUM_THREADS)
+
+ci-early: $(BUILD_DIR)/detail_place.def
+	signoff run signoff/sru.toml --early $(BUILD_DIR)/detail_place.def --out build/signoff/ci-early -j $(NUM_THREADS)

@@ -338,7 +338,10 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
 all three to the core through a synchronized handshake. A chunk uses the values that the core
 held when its first beat was accepted, so change them only between chunks. The status
 registers are copied from the core continuously, and a value that you read is at most 16
-``pclk`` cycles old. The ``PERF`` counters are 32 bits wide and wrap.
+``pclk`` cycles old. For the first 10 ``pclk`` cycles after ``preset_n`` rises they read 0, until
+the first copy arrives. The ``PERF`` counters are 32 bits wide and wrap. ``rst_n`` clears the
+counters, ``CHUNKS`` and ``LAST_CHUNK``. An error that a chunk raises within 10 ``pclk`` cycles
+before ``rst_n`` or ``preset_n`` asserts, or while ``preset_n`` is low, may not reach ``ERROR``.
 
 Test access port
 ----------------

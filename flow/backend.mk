@@ -13,22 +13,29 @@ export CTS_BUFFERS          = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_
 export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_MACRO_BUFFER     = BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_MAX_SKEW         = 20
-export CTS_CLUSTER_SIZE     = 24
-export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE     = 32
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_APPLY_NDR        = root_only
 export HOLD_SLACK_MARGIN    = 10
 
 # Routing
 # Capacity cuts by layer for global routing; M6 keeps most of its tracks for
 # the crossbar.
-export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.1 M7 0.1
+export GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+export GRT_ITERATIONS      = 100
 export GRT_USAGE_LAYERS     = M2 M4 M6
 export GRT_M6_USAGE_MAX     = 85
 export DRT_END_ITERATION    = 64
 
+# Clock report limits: slice taps within 20 ps of each other, port
+# registers within 5% of the period of the mean arrival
+export CLOCK_TAP_SPREAD_MAX = 20
+export CLOCK_PORT_SHARE_MAX = 5
+export CLOCK_REPORT_SKIP_PORTS = clk pclk tck rst_n preset_n trst_n scan_en scan_mode
+
 # Fill and final database
-export FILL_CELL_PATTERNS   = FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) \
-                              DECAPx*_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Each threshold flavour fills beside its own cells.
+export FILL_CELL_PATTERNS   = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) DECAPx*_ASAP7_75t_$(vt))
 export PHYSICAL_CELL_PATTERNS = FILLER* DECAP* TAPCELL*
 export FINAL_DIR           ?= $(abspath build/final)
 
@@ -58,7 +65,6 @@ $(eval $(call stage,global_route,cts.odb))
 $(eval $(call stage,detail_route,global_route.odb))
 $(eval $(call stage,fill,detail_route.odb))
 $(eval $(call stage,final,fill.odb))
-$(eval $(call stage,eco,final.odb))
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/detail_route.odb
@@ -66,9 +72,17 @@ final: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
 $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final.odb
 
+# Timing ECO on the final database, with the sign-off parasitics when a
+# sign-off run has left them
+$(eval $(call stamp,eco,flow/eco.tcl $(BUILD_DIR)/final.odb $(STAGE_INPUTS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef),$(SETTING_VALUES)))
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call pnr_command,flow/eco.tcl,$(LOG_DIR)/eco.log) > /dev/null || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
+	grep -h "^\[stage\]" $(LOG_DIR)/eco.log || true
+
 # Merged GDS
 $(eval $(call stamp,gds,flow/gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(GDS_FILES) $(COMMON_INPUTS) flow/backend.mk,$(SETTING_VALUES)))
-$(FINAL_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/gds.inputs $(FINAL_DIR)/$(DESIGN_NAME).def
+$(BUILD_DIR)/gds.inputs: | $(FINAL_DIR)/$(DESIGN_NAME).def
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/gds.inputs
 	$(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	grep -h "^\[stage\]" $(LOG_DIR)/gds.log || true
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -84,7 +98,8 @@ $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.inputs
 	  grep -h "^\[stage\]" $(LOG_DIR)/views_$$corner.log || true; \
 	done
 	touch $@
-views: $(BUILD_DIR)/views.done
+$(VIEW_FILES): $(BUILD_DIR)/views.done
+views: $(VIEW_FILES)
 
 # Clock skew and insertion by slice
 CLOCK_REPORT_STAGE ?= detail_route

@@ -45,7 +45,6 @@ proc report_corner_figures {stage} {
     report_figure ${stage}_${corner}_setup_ps [format %.1f [worst_slack -max -corner $corner]]
     report_figure ${stage}_${corner}_hold_ps [format %.1f [worst_slack -min -corner $corner]]
   }
-  report_figure ${stage}_tns_ps [format %.1f [total_negative_slack -max]]
 }
 
 proc masters_matching {patterns} {
@@ -61,4 +60,19 @@ proc masters_matching {patterns} {
     }
   }
   return $found
+}
+
+# Read a clock's rising arrival at a pin, midway between early and late
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp "\\($clock \\^\\) r +(-?\[0-9.\]+):(-?\[0-9.\]+)" $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no rising $clock arrival at [get_full_name $pin] in the $corner corner"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }

@@ -36,7 +36,7 @@ proc clock_network {port} {
     set pending [lrange $pending 1 end]
     lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isInOut]} {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
       set inst [$iterm getInst]
@@ -61,7 +61,6 @@ proc clock_network {port} {
 # The tree builder would put the macros on a tree of their own, clocked
 # well ahead of the registers, so they are hung on the register tree after.
 set macro_pins {}
-set cts_nets {}
 foreach port $::env(CTS_CLOCK_PORTS) {
   lassign [clock_network $port] nets gated registers macros
   dict set networks $port [list $nets $gated $registers]
@@ -198,7 +197,7 @@ detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch $trunk_cells
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
 # Route the trunk at double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -206,27 +205,33 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Build the local trees under the taps, the clock gates and the slow clocks
-# The gated nets come first, deepest first, so that the trees above them
-# can allow for their delay.
+# Build the trees behind the clock gates first
+# A second call then builds the trees under the taps and of the slow
+# clocks, and takes the gated trees below it as they stand, so that it can
+# allow for their delay.
 set gated_nets {}
-set tree_nets {}
+set upper_nets {}
 foreach port $::env(CTS_CLOCK_PORTS) {
   lassign [dict get $networks $port] nets gated registers
   foreach net [lreverse $gated] {
     lappend gated_nets [$net getName]
   }
   if {$port ne $::env(CTS_CORE_CLOCK)} {
-    lappend tree_nets [[lindex $nets 0] getName]
+    lappend upper_nets [[lindex $nets 0] getName]
   }
 }
-set tree_nets [concat $gated_nets $tree_nets [lmap net $tap_nets {$net getName}]]
-clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -apply_ndr $::env(CTS_APPLY_NDR)
+set upper_nets [concat $upper_nets [lmap net $tap_nets {$net getName}]]
+foreach nets [list $gated_nets $upper_nets] {
+  if {![llength $nets]} {
+    continue
+  }
+  clock_tree_synthesis -clk_nets $nets \
+    -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -apply_ndr $::env(CTS_APPLY_NDR)
+}
 
 # Find the leaf nets under a clock net, through the tree's buffers
 proc leaf_nets {root} {

@@ -1,0 +1,106 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] backend.tcl]
+
+read_routed_stage final
+set block [ord::get_db_block]
+
+# Time with the sign-off parasitics where they exist
+proc signoff_spef {corner} {
+  set patterns [dict get {slow {*slow* *ss* *SS*} fast {*fast* *ff* *FF*}} $corner]
+  foreach pattern $patterns {
+    set found [glob -nocomplain -directory $::env(SIGNOFF_PARASITICS) $pattern.spef]
+    if {[llength $found] == 1} {
+      return [lindex $found 0]
+    }
+  }
+  return ""
+}
+set slow_spef [signoff_spef slow]
+set fast_spef [signoff_spef fast]
+if {$slow_spef ne "" && $fast_spef ne ""} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+  report_figure eco_parasitics "sign-off: $slow_spef $fast_spef"
+} else {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+  report_figure eco_parasitics "extracted here, none found in $::env(SIGNOFF_PARASITICS)"
+}
+report_corner_figures eco_before
+
+# Note where every cell stands and what it is
+set fillers [masters_matching $::env(FILL_CELL_PATTERNS)]
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fillers} {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+
+# Repair slew, setup and hold
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize with the unchanged cells locked, so only new and resized ones move
+set locked {}
+foreach inst [$block getInsts] {
+  set key [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
+      && [lindex [dict get $before $key] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins were added, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set key [$inst getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]] && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+report_figure eco_added_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
+report_figure eco_rerouted_nets [dict size $touched]
+global_route -end_incremental
+
+# Route the changed nets and fill again
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_stage eco
+write_def $::env(RESULTS_DIR)/eco.def
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+report_corner_figures eco
