@@ -1,23 +1,24 @@
 // Back end: reassembly, staging, degree, scatter and CSR output
 
 module sru_backend #(
-  parameter BIST_STAGES = 1
+  parameter BIST_STAGES  = 1,
+  parameter WINDOW_BEATS = 32
 ) (
   input  wire         clk,
   input  wire         core_reset,
   input  wire         scan_en,
 
   input  wire         adm_valid,
-  input  wire [3:0]   adm_slot,
+  input  wire [$clog2(WINDOW_BEATS)-1:0] adm_slot,
   input  wire [3:0]   adm_mask,
   input  wire [43:0]  adm_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire         adm_last,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [15:0]  win_free,
+  output wire [WINDOW_BEATS-1:0] win_free,
 
   input  wire [7:0]   res_valid,
-  input  wire [31:0]  res_slot,
+  input  wire [8*$clog2(WINDOW_BEATS)-1:0] res_slot,
   input  wire [87:0]  res_lid,
   input  wire [7:0]   res_over,
 
@@ -115,7 +116,9 @@ module sru_backend #(
   wire [10:0] count_lid;
   wire        window_idle;
 
-  sru_reassembly u_reassembly (
+  sru_reassembly #(
+    .WINDOW_BEATS (WINDOW_BEATS)
+  ) u_reassembly (
     .clk         (clk),
     .core_reset  (core_reset),
     .scan_en     (scan_en),

@@ -1,6 +1,8 @@
 // Edge stream admission
 
-module sru_edge_input (
+module sru_edge_input #(
+  parameter WINDOW_BEATS = 32
+) (
   input  wire        clk,
   input  wire        core_reset,
   input  wire        scan_en,
@@ -22,9 +24,9 @@ module sru_edge_input (
   output reg         perf_stall,
 
   // reassembly window
-  input  wire [15:0] win_free,
+  input  wire [WINDOW_BEATS-1:0] win_free,
   output reg         adm_valid,
-  output reg  [3:0]  adm_slot,
+  output reg  [$clog2(WINDOW_BEATS)-1:0] adm_slot,
   output reg  [3:0]  adm_mask,
   output reg  [43:0] adm_index,
   output reg         adm_last,
@@ -34,8 +36,14 @@ module sru_edge_input (
   input  wire [7:0]  lane_busy,
   output reg         beat_valid,
   output wire [3:0]  edge_go,
-  output reg  [3:0]  beat_slot
+  output reg  [$clog2(WINDOW_BEATS)-1:0] beat_slot
 );
+
+  // The slot counter wraps by overflow, so the window must be a power of two
+  localparam SLOT_BITS = $clog2(WINDOW_BEATS);
+
+  localparam [SLOT_BITS-1:0] SLOT_ZERO = 0;
+  localparam [SLOT_BITS-1:0] SLOT_ONE = 1;
 
   integer e;
 
@@ -150,9 +158,9 @@ module sru_edge_input (
   // Advance the window slot
   always @(posedge clk) begin
     if (core_reset) begin
-      beat_slot <= 4'd0;
+      beat_slot <= SLOT_ZERO;
     end else if (beat_to_lookup) begin
-      beat_slot <= beat_slot + 4'd1;
+      beat_slot <= beat_slot + SLOT_ONE;
     end
   end
 
@@ -174,7 +182,7 @@ module sru_edge_input (
   always @(posedge clk) begin
     if (core_reset) begin
       adm_valid <= 1'b0;
-      adm_slot <= 4'd0;
+      adm_slot <= SLOT_ZERO;
       adm_mask <= 4'd0;
       adm_last <= 1'b0;
     end else begin
@@ -245,9 +253,9 @@ module sru_edge_input (
 
   // Window slot of the next beat. The beat now at the port may take one
   // slot, so both candidates must be free.
-  wire [3:0] slot_here = beat_slot + {3'd0, beat_to_lookup};
-  wire [3:0] slot_after = slot_here + 4'd1;
-  wire       window_ok = win_free[slot_here] & (~s_edge_tready_q | win_free[slot_after]);
+  wire [SLOT_BITS-1:0] slot_here = beat_slot + {{(SLOT_BITS-1){1'b0}}, beat_to_lookup};
+  wire [SLOT_BITS-1:0] slot_after = slot_here + SLOT_ONE;
+  wire                 window_ok = win_free[slot_here] & (~s_edge_tready_q | win_free[slot_after]);
 
   // Ready for the next cycle. A new chunk waits until the previous lookup has
   // ended and chunk control has dropped lookup_open once since the last start.

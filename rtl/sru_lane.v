@@ -2,7 +2,8 @@
 
 module sru_lane #(
   parameter LANE         = 0,
-  parameter REPLAY_DEPTH = 8
+  parameter REPLAY_DEPTH = 8,
+  parameter WINDOW_BEATS = 32
 ) (
   input  wire        clk,
   input  wire        core_reset,
@@ -13,7 +14,7 @@ module sru_lane #(
   input  wire [31:0] in_key,
   input  wire        in_valid,
   input  wire        in_go,
-  input  wire [3:0]  in_beat_slot,
+  input  wire [$clog2(WINDOW_BEATS)-1:0] in_beat_slot,
   output reg  [2:0]  room,
   output reg         busy,
 
@@ -35,12 +36,13 @@ module sru_lane #(
 
   // result to the back end
   output reg         res_valid,
-  output reg  [3:0]  res_slot,
+  output reg  [$clog2(WINDOW_BEATS)-1:0] res_slot,
   output reg  [10:0] res_lid,
   output reg         res_over
 );
 
   localparam DEPTH = REPLAY_DEPTH;
+  localparam SLOT_BITS = $clog2(WINDOW_BEATS);
 
   localparam [1:0] KIND_COLLISION = 2'd2;
   localparam [1:0] KIND_OVER      = 2'd3;
@@ -79,7 +81,7 @@ module sru_lane #(
   reg  [DEPTH-1:0]       entry_valid;
   reg  [DEPTH-1:0]       entry_ready;
   wire [32*DEPTH-1:0]    entry_key;
-  wire [4*DEPTH-1:0]     entry_beat_slot;
+  wire [SLOT_BITS*DEPTH-1:0] entry_beat_slot;
   wire [10*DEPTH-1:0]    entry_step;
   wire [11*DEPTH-1:0]    entry_slot;
   wire [DEPTH*DEPTH-1:0] older;
@@ -110,12 +112,12 @@ module sru_lane #(
   wire [DEPTH-1:0] entry_bump = rsp_pick & {DEPTH{rsp_collision}};
   wire [DEPTH-1:0] entry_done = rsp_pick & {DEPTH{~rsp_collision}};
 
-  reg [3:0] done_beat_slot;
+  reg [SLOT_BITS-1:0] done_beat_slot;
 
   always @(*) begin
-    done_beat_slot = 4'd0;
+    done_beat_slot = {SLOT_BITS{1'b0}};
     for (x = 0; x < DEPTH; x = x + 1) begin
-      done_beat_slot = done_beat_slot | (entry_beat_slot[4*x +: 4] & {4{rsp_pick[x]}});
+      done_beat_slot = done_beat_slot | (entry_beat_slot[SLOT_BITS*x +: SLOT_BITS] & {SLOT_BITS{rsp_pick[x]}});
     end
   end
 
@@ -130,7 +132,7 @@ module sru_lane #(
       wire       load_clk;
       wire       slot_clk;
       reg [31:0] key;
-      reg [3:0]  beat_slot;
+      reg [SLOT_BITS-1:0] beat_slot;
       reg [9:0]  step_high;
       reg [10:0] slot;
 
@@ -159,7 +161,7 @@ module sru_lane #(
       end
 
       assign entry_key[32*i +: 32] = key;
-      assign entry_beat_slot[4*i +: 4] = beat_slot;
+      assign entry_beat_slot[SLOT_BITS*i +: SLOT_BITS] = beat_slot;
       assign entry_step[10*i +: 10] = step_high;
       assign entry_slot[11*i +: 11] = slot;
     end
@@ -393,7 +395,7 @@ module sru_lane #(
   always @(posedge clk) begin
     if (core_reset) begin
       res_valid <= 1'b0;
-      res_slot <= 4'd0;
+      res_slot <= {SLOT_BITS{1'b0}};
       res_over <= 1'b0;
     end else begin
       res_valid <= result;

@@ -1,7 +1,8 @@
 // Edge input and lookup lanes
 
 module sru_lanes #(
-  parameter REPLAY_DEPTH = 8
+  parameter REPLAY_DEPTH = 8,
+  parameter WINDOW_BEATS = 32
 ) (
   input  wire         clk,
   input  wire         core_reset,
@@ -20,9 +21,9 @@ module sru_lanes #(
   output wire [11:0]  chunk_edges,
   output wire         chunk_edge_over,
 
-  input  wire [15:0]  win_free,
+  input  wire [WINDOW_BEATS-1:0] win_free,
   output wire         adm_valid,
-  output wire [3:0]   adm_slot,
+  output wire [$clog2(WINDOW_BEATS)-1:0] adm_slot,
   output wire [3:0]   adm_mask,
   output wire [43:0]  adm_index,
   output wire         adm_last,
@@ -43,7 +44,7 @@ module sru_lanes #(
   input  wire [87:0]  rsp_lid,
 
   output wire [7:0]   res_valid,
-  output wire [31:0]  res_slot,
+  output wire [8*$clog2(WINDOW_BEATS)-1:0] res_slot,
   output wire [87:0]  res_lid,
   output wire [7:0]   res_over,
 
@@ -52,16 +53,20 @@ module sru_lanes #(
   output reg  [3:0]   perf_ids
 );
 
+  localparam SLOT_BITS = $clog2(WINDOW_BEATS);
+
   // Only the first bit of each edge's keep byte marks the edge
   wire [3:0] edge_present = {s_edge_tkeep[24], s_edge_tkeep[16], s_edge_tkeep[8], s_edge_tkeep[0]};
 
   wire        beat_valid;
   wire [3:0]  edge_go;
-  wire [3:0]  beat_slot;
+  wire [SLOT_BITS-1:0] beat_slot;
   wire [23:0] lane_room;
   wire [7:0]  lane_busy;
 
-  sru_edge_input u_edge_input (
+  sru_edge_input #(
+    .WINDOW_BEATS (WINDOW_BEATS)
+  ) u_edge_input (
     .clk             (clk),
     .core_reset      (core_reset),
     .scan_en         (scan_en),
@@ -97,7 +102,8 @@ module sru_lanes #(
     for (k = 0; k < 8; k = k + 1) begin : lane
       sru_lane #(
         .LANE         (k),
-        .REPLAY_DEPTH (REPLAY_DEPTH)
+        .REPLAY_DEPTH (REPLAY_DEPTH),
+        .WINDOW_BEATS (WINDOW_BEATS)
       ) u_lane (
         .clk          (clk),
         .core_reset   (core_reset),
@@ -122,7 +128,7 @@ module sru_lanes #(
         .rsp_kind     (rsp_kind),
         .rsp_lid      (rsp_lid),
         .res_valid    (res_valid[k]),
-        .res_slot     (res_slot[4*k +: 4]),
+        .res_slot     (res_slot[SLOT_BITS*k +: SLOT_BITS]),
         .res_lid      (res_lid[11*k +: 11]),
         .res_over     (res_over[k])
       );

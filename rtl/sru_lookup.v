@@ -1,7 +1,8 @@
 // Lookup section: lanes, banks, allocator and node map
 
 module sru_lookup #(
-    parameter REPLAY_DEPTH = 8
+    parameter REPLAY_DEPTH = 8,
+    parameter WINDOW_BEATS = 32
 ) (
     input          clk,
     input          core_reset,
@@ -33,14 +34,14 @@ module sru_lookup #(
     input          sweep_start,
     output         sweep_done,
 
-    input  [15:0]  win_free,
+    input  [WINDOW_BEATS-1:0] win_free,
     output         adm_valid,
-    output [3:0]   adm_slot,
+    output [$clog2(WINDOW_BEATS)-1:0] adm_slot,
     output [3:0]   adm_mask,
     output [43:0]  adm_index,
     output         adm_last,
     output [7:0]   res_valid,
-    output [31:0]  res_slot,
+    output [8*$clog2(WINDOW_BEATS)-1:0] res_slot,
     output [87:0]  res_lid,
     output [7:0]   res_over,
 
@@ -75,7 +76,8 @@ wire [15:0]  rsp_kind;
 wire [87:0]  rsp_lid;
 
 sru_lanes #(
-    .REPLAY_DEPTH(REPLAY_DEPTH)
+    .REPLAY_DEPTH(REPLAY_DEPTH),
+    .WINDOW_BEATS(WINDOW_BEATS)
 ) u_lanes (
     .clk(clk),
     .core_reset(core_reset),

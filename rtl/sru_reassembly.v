@@ -1,18 +1,20 @@
 // Reassembly window and staging writer
 
-module sru_reassembly (
+module sru_reassembly #(
+  parameter WINDOW_BEATS = 32
+) (
   input  wire         clk,
   input  wire         core_reset,
   input  wire         scan_en,
 
   input  wire         adm_valid,
-  input  wire [3:0]   adm_slot,
+  input  wire [$clog2(WINDOW_BEATS)-1:0] adm_slot,
   input  wire [3:0]   adm_mask,
   input  wire [43:0]  adm_index,
-  output wire [15:0]  win_free,
+  output wire [WINDOW_BEATS-1:0] win_free,
 
   input  wire [7:0]   res_valid,
-  input  wire [31:0]  res_slot,
+  input  wire [8*$clog2(WINDOW_BEATS)-1:0] res_slot,
   input  wire [87:0]  res_lid,
   input  wire [7:0]   res_over,
 
@@ -24,6 +26,12 @@ module sru_reassembly (
   output wire         idle
 );
 
+  localparam SLOTS = WINDOW_BEATS;
+  localparam SLOT_BITS = $clog2(WINDOW_BEATS);
+
+  localparam [SLOTS-1:0] SLOT_FIRST = 1;
+  localparam [SLOTS-1:0] SLOT_ALL = {SLOTS{1'b1}};
+
   integer s;
   integer e;
   genvar  gs;
@@ -31,7 +39,7 @@ module sru_reassembly (
 
   // Register admissions at the window
   reg         adm_valid_q;
-  reg  [3:0]  adm_slot_q;
+  reg  [SLOT_BITS-1:0] adm_slot_q;
   reg  [3:0]  adm_mask_q;
   reg  [43:0] adm_index_q;
   wire        adm_clk;
@@ -58,7 +66,7 @@ module sru_reassembly (
 
   // Register lane results at the window
   reg  [7:0]  res_valid_q;
-  reg  [31:0] res_slot_q;
+  reg  [8*SLOT_BITS-1:0] res_slot_q;
   reg  [87:0] res_lid_q;
   reg  [7:0]  res_over_q;
   wire        res_clk;
@@ -84,24 +92,24 @@ module sru_reassembly (
   end
 
   // Decode admission and result writes per slot
-  wire [15:0]  slot_admit;
-  wire [127:0] entry_write;
+  wire [SLOTS-1:0]   slot_admit;
+  wire [8*SLOTS-1:0] entry_write;
 
   generate
-    for (gs = 0; gs < 16; gs = gs + 1) begin : decode
+    for (gs = 0; gs < SLOTS; gs = gs + 1) begin : decode
       assign slot_admit[gs] = adm_valid_q & (adm_slot_q == gs);
       for (gk = 0; gk < 8; gk = gk + 1) begin : lane
-        assign entry_write[8*gs+gk] = res_valid_q[gk] & (res_slot_q[4*gk+3:4*gk] == gs);
+        assign entry_write[8*gs+gk] = res_valid_q[gk] & (res_slot_q[SLOT_BITS*gk +: SLOT_BITS] == gs);
       end
     end
   endgenerate
 
   // Hold one result per slot and lane
-  wire [1535:0] entry;
-  reg  [127:0]  entry_got;
+  wire [96*SLOTS-1:0] entry;
+  reg  [8*SLOTS-1:0]  entry_got;
 
   generate
-    for (gs = 0; gs < 128; gs = gs + 1) begin : store
+    for (gs = 0; gs < 8*SLOTS; gs = gs + 1) begin : store
       wire       entry_clk;
       reg [11:0] entry_value;
 
@@ -121,11 +129,11 @@ module sru_reassembly (
   endgenerate
 
   // Hold the admission of each slot
-  wire [63:0]  slot_mask;
-  wire [703:0] slot_index;
+  wire [4*SLOTS-1:0]  slot_mask;
+  wire [44*SLOTS-1:0] slot_index;
 
   generate
-    for (gs = 0; gs < 16; gs = gs + 1) begin : slot_store
+    for (gs = 0; gs < SLOTS; gs = gs + 1) begin : slot_store
       wire       slot_clk;
       reg [3:0]  mask_value;
       reg [43:0] index_value;
@@ -149,17 +157,17 @@ module sru_reassembly (
 
   // Find edges with both results in, leaving out the one picked last cycle
   reg         pick_valid_q;
-  reg  [3:0]  pick_slot_q;
-  reg  [1:0]  pick_edge_q;
-  reg  [63:0] pick_onehot_q;
-  reg  [15:0] slot_busy;
-  reg  [63:0] edge_done;
-  reg  [63:0] edge_ready;
-  reg  [15:0] slot_ready;
-  reg  [63:0] edge_first;
+  reg  [SLOT_BITS-1:0] pick_slot_q;
+  reg  [1:0]           pick_edge_q;
+  reg  [4*SLOTS-1:0]   pick_onehot_q;
+  reg  [SLOTS-1:0]     slot_busy;
+  reg  [4*SLOTS-1:0]   edge_done;
+  reg  [4*SLOTS-1:0]   edge_ready;
+  reg  [SLOTS-1:0]     slot_ready;
+  reg  [4*SLOTS-1:0]   edge_first;
 
   always @(*) begin
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
       for (e = 0; e < 4; e = e + 1) begin
         edge_ready[4*s+e] = slot_busy[s] & slot_mask[4*s+e] & ~edge_done[4*s+e]
                           & entry_got[8*s+2*e] & entry_got[8*s+2*e+1] & ~pick_onehot_q[4*s+e];
@@ -173,31 +181,31 @@ module sru_reassembly (
   end
 
   // Grant one slot round robin, staying on the last one while it has edges
-  reg  [15:0] pick_from;
-  reg  [15:0] ready_upper;
-  reg  [15:0] grant;
-  reg  [15:0] grant_from;
-  reg  [63:0] pick_onehot;
-  reg  [3:0]  pick_slot;
-  reg  [1:0]  pick_edge;
-  wire        pick_valid  = |slot_ready;
-  wire        found_upper = |ready_upper;
+  reg  [SLOTS-1:0]     pick_from;
+  reg  [SLOTS-1:0]     ready_upper;
+  reg  [SLOTS-1:0]     grant;
+  reg  [SLOTS-1:0]     grant_from;
+  reg  [4*SLOTS-1:0]   pick_onehot;
+  reg  [SLOT_BITS-1:0] pick_slot;
+  reg  [1:0]           pick_edge;
+  wire                 pick_valid  = |slot_ready;
+  wire                 found_upper = |ready_upper;
 
   always @(*) begin
     ready_upper = slot_ready & pick_from;
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
       if (found_upper)
-        grant[s] = ready_upper[s] & ~(|(ready_upper & ((16'd1 << s) - 16'd1)));
+        grant[s] = ready_upper[s] & ~(|(ready_upper & ((SLOT_FIRST << s) - SLOT_FIRST)));
       else
-        grant[s] = slot_ready[s] & ~(|(slot_ready & ((16'd1 << s) - 16'd1)));
-      grant_from[s] = |(grant & ~((16'hFFFE) << s));
+        grant[s] = slot_ready[s] & ~(|(slot_ready & ((SLOT_FIRST << s) - SLOT_FIRST)));
     end
-    pick_slot = 4'd0;
+    pick_slot = {SLOT_BITS{1'b0}};
     pick_edge = 2'd0;
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      grant_from[s] = |(grant & ~((SLOT_ALL << 1) << s));
       for (e = 0; e < 4; e = e + 1)
         pick_onehot[4*s+e] = grant[s] & edge_first[4*s+e];
-      pick_slot = pick_slot | ({4{grant[s]}} & s[3:0]);
+      pick_slot = pick_slot | ({SLOT_BITS{grant[s]}} & s[SLOT_BITS-1:0]);
       pick_edge = pick_edge | {|(pick_onehot[4*s+3 -: 2]), pick_onehot[4*s+3] | pick_onehot[4*s+1]};
     end
   end
@@ -205,10 +213,10 @@ module sru_reassembly (
   always @(posedge clk) begin
     if (core_reset) begin
       pick_valid_q  <= 1'b0;
-      pick_onehot_q <= 64'd0;
-      pick_slot_q   <= 4'd0;
+      pick_onehot_q <= {4*SLOTS{1'b0}};
+      pick_slot_q   <= {SLOT_BITS{1'b0}};
       pick_edge_q   <= 2'd0;
-      pick_from     <= 16'hFFFF;
+      pick_from     <= SLOT_ALL;
     end else begin
       pick_valid_q  <= pick_valid;
       pick_onehot_q <= pick_onehot;
@@ -223,11 +231,11 @@ module sru_reassembly (
   // Track results, finished edges and busy slots
   always @(posedge clk) begin
     if (core_reset) begin
-      entry_got <= 128'd0;
-      edge_done <= 64'd0;
-      slot_busy <= 16'd0;
+      entry_got <= {8*SLOTS{1'b0}};
+      edge_done <= {4*SLOTS{1'b0}};
+      slot_busy <= {SLOTS{1'b0}};
     end else begin
-      for (s = 0; s < 16; s = s + 1) begin
+      for (s = 0; s < SLOTS; s = s + 1) begin
         if (slot_admit[s]) begin
           entry_got[8*s+7 -: 8] <= 8'd0;
           edge_done[4*s+3 -: 4] <= 4'd0;
@@ -247,11 +255,11 @@ module sru_reassembly (
   assign win_free = ~slot_busy;
 
   // Read the picked edge out of the window
-  wire [6:0]  pick_entry  = {pick_slot_q, pick_edge_q, 1'b0};
-  wire [11:0] pick_source = entry[12*pick_entry +: 12];
-  wire [11:0] pick_dest   = entry[12*pick_entry + 12 +: 12];
-  wire [43:0] pick_index  = slot_index[44*pick_slot_q +: 44];
-  wire        pick_kept   = ~pick_source[11] & ~pick_dest[11];
+  wire [SLOT_BITS+2:0] pick_entry = {pick_slot_q, pick_edge_q, 1'b0};
+  wire [11:0]          pick_source = entry[12*pick_entry +: 12];
+  wire [11:0]          pick_dest   = entry[12*pick_entry + 12 +: 12];
+  wire [43:0]          pick_index  = slot_index[44*pick_slot_q +: 44];
+  wire                 pick_kept   = ~pick_source[11] & ~pick_dest[11];
 
   // Write staging and count the destination degree
   always @(posedge clk) begin
