@@ -39,7 +39,10 @@ module sru_csr_output (
   integer i;
 
   reg  [2:0]   state;
-  wire         out_free = ~m_csr_tvalid | m_csr_tready;
+  // The beat logic sees only the registered skid state, which keeps m_csr_tready
+  // off its deep paths.
+  reg          skid_valid;
+  wire         out_free = ~skid_valid;
 
   // Count offset values left to send: N+1 of them, eight a beat
   reg  [12:0]  offset_left;
@@ -237,13 +240,73 @@ module sru_csr_output (
     end
   end
 
-  // Load the port registers
+  // Form the next beat
   wire port_load = offset_load | pack_load | status_load;
+  reg  [127:0] beat_data;
+  reg  [15:0]  beat_keep;
+  reg  [1:0]   beat_user;
+  reg          beat_last;
+
+  always @(*) begin
+    if (offset_load) begin
+      beat_data = offset_data;
+      beat_keep = offset_keep;
+      beat_user = 2'd0;
+      beat_last = 1'b0;
+    end else if (pack_load) begin
+      beat_data = pack_data;
+      beat_keep = pack_keep;
+      beat_user = 2'd1;
+      beat_last = 1'b0;
+    end else begin
+      beat_data = {80'd0, 4'd0, kept_count, status_word};
+      beat_keep = 16'h003F;
+      beat_user = 2'd2;
+      beat_last = 1'b1;
+    end
+  end
+
+  // Steer the beat to the port or to the skid register
+  wire port_open = ~m_csr_tvalid | m_csr_tready;
+  wire to_port   = port_load & port_open;
+  wire to_skid   = port_load & ~port_open;
+  wire from_skid = skid_valid & m_csr_tready;
+
+  reg  [127:0] skid_data;
+  reg  [15:0]  skid_keep;
+  reg  [1:0]   skid_user;
+  reg          skid_last;
+  wire         skid_clk;
+
+  sru_clock_gate u_skid_gate (
+    .clk_in      (clk),
+    .enable      (to_skid),
+    .test_enable (scan_en),
+    .clk_out     (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_user <= beat_user;
+    skid_last <= beat_last;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset)
+      skid_valid <= 1'b0;
+    else if (to_skid)
+      skid_valid <= 1'b1;
+    else if (m_csr_tready)
+      skid_valid <= 1'b0;
+  end
+
+  // Load the port registers
   wire port_clk;
 
   sru_clock_gate u_port_gate (
     .clk_in      (clk),
-    .enable      (port_load | core_reset),
+    .enable      (to_port | from_skid | core_reset),
     .test_enable (scan_en),
     .clk_out     (port_clk)
   );
@@ -251,7 +314,7 @@ module sru_csr_output (
   always @(posedge clk) begin
     if (core_reset)
       m_csr_tvalid <= 1'b0;
-    else if (port_load)
+    else if (to_port | from_skid)
       m_csr_tvalid <= 1'b1;
     else if (m_csr_tready)
       m_csr_tvalid <= 1'b0;
@@ -262,21 +325,16 @@ module sru_csr_output (
       m_csr_tkeep <= 16'd0;
       m_csr_tuser <= 2'd0;
       m_csr_tlast <= 1'b0;
-    end else if (offset_load) begin
-      m_csr_tdata <= offset_data;
-      m_csr_tkeep <= offset_keep;
-      m_csr_tuser <= 2'd0;
-      m_csr_tlast <= 1'b0;
-    end else if (pack_load) begin
-      m_csr_tdata <= pack_data;
-      m_csr_tkeep <= pack_keep;
-      m_csr_tuser <= 2'd1;
-      m_csr_tlast <= 1'b0;
+    end else if (from_skid) begin
+      m_csr_tdata <= skid_data;
+      m_csr_tkeep <= skid_keep;
+      m_csr_tuser <= skid_user;
+      m_csr_tlast <= skid_last;
     end else begin
-      m_csr_tdata <= {80'd0, 4'd0, kept_count, status_word};
-      m_csr_tkeep <= 16'h003F;
-      m_csr_tuser <= 2'd2;
-      m_csr_tlast <= 1'b1;
+      m_csr_tdata <= beat_data;
+      m_csr_tkeep <= beat_keep;
+      m_csr_tuser <= beat_user;
+      m_csr_tlast <= beat_last;
     end
   end
 
