@@ -122,11 +122,12 @@ With uniform double hashing at load factor :math:`\alpha`, a miss costs
 :math:`1/(1-\alpha)` reads and a hit :math:`(1/\alpha)\ln(1/(1-\alpha))`. At three quarters
 full that is 4 reads for a miss and 1.85 for a hit, where linear probing would cost 8.5 and
 2.5. In a chunk of 1,536 nodes over 2,048 edges, 1,536 of the 4,096 IDs are first sightings.
-The mean cost over the chunk, with the load growing from 0 to 0.75, is about 1.9 reads an ID,
-and about 3.0 reads an ID in the last stretch near three quarters full. Eight banks give at most
-8 reads a cycle, less the cycles taken by insert writes and by lost arbitration, so the read
-bandwidth supports well over 1.5 IDs a cycle. The staging memory takes one edge a cycle, so
-lookup can never exceed two IDs a cycle.
+A new key inserted at load :math:`\alpha` costs :math:`1/(1-\alpha)` reads, so the 1,536
+inserts of a chunk cost 1.85 reads each on average, and each later hit costs what its key's
+insert cost. In the last stretch near three quarters full a new ID costs 4 reads. Eight banks
+give at most 8 reads a cycle, less the cycles taken by insert writes and by lost arbitration,
+so the read bandwidth is not the limit. The staging memory takes one edge a cycle, so lookup can
+never exceed two IDs a cycle.
 
 Lookup pipeline
 ---------------
@@ -189,6 +190,68 @@ treats like a lost arbitration. Each bank broadcasts its granted lane at stage 4
 request is ready again three cycles after issue. A replayed same-key loser then finds the
 winner's entry written, or pending, and hits.
 
+Replay queue depth
+~~~~~~~~~~~~~~~~~~
+
+Throughput needs IDs in flight: with random banks about 30% of requests lose arbitration, and
+near three quarters full a miss stays in its lane for up to about 220 cycles. The reference
+model (``model/sru_model.py throughput``) simulates the pipeline of this section cycle by
+cycle, with oldest-ready issue, round-robin arbitration, the insert write's port cycle, four
+credits a bank, one staging write a cycle and the reassembly window. For a chunk of 1,536 random
+nodes over 2,048 edges, 40 chunks a depth, it gives the figures below. The window is the
+stretch of the input from the beat that carries the 1,434th new ID to the one that carries the
+1,536th, where the table is between 70% and 75% full.
+
+.. list-table:: Lookup throughput estimate, IDs a cycle, mean and worst chunk
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - REPLAY_DEPTH
+     - Chunk, 16-beat window
+     - Near 3/4 full, 16-beat window
+     - Chunk, 32-beat window
+     - Near 3/4 full, 32-beat window
+   * - 4
+     - 1.64 / 1.57
+     - 1.09 / 0.88
+     -
+     -
+   * - 6
+     - 1.83 / 1.74
+     - 1.37 / 1.04
+     - 1.92 / 1.86
+     - 1.49 / 1.29
+   * - 7
+     - 1.84 / 1.72
+     - 1.41 / 0.98
+     - 1.94 / 1.89
+     - 1.58 / 1.32
+   * - 8
+     - 1.84 / 1.72
+     - 1.44 / 1.00
+     - 1.95 / 1.90
+     - 1.62 / 1.30
+   * - 10
+     - 1.85 / 1.74
+     - 1.46 / 1.00
+     - 1.96 / 1.90
+     - 1.67 / 1.36
+   * - 12
+     - 1.85 / 1.75
+     - 1.49 / 1.01
+     - 1.96 / 1.90
+     - 1.74 / 1.36
+
+With a 16-beat reassembly window no depth up to 12 sustains 1.5 IDs a cycle near three
+quarters full, because the window fills behind the longest-living IDs. The window is therefore
+sized from that residence: 220 cycles at 1.5 IDs a cycle is about 40 beats, and 32 beats lift
+the figure near three quarters full to 1.62 at depth 8. The smallest depth at which every
+chunk reaches 1.5 is 6, and the smallest at which the mean near three quarters full reaches
+1.5 is 7. ``REPLAY_DEPTH`` is 8, which lies between that floor and 12 and brings trial
+synthesis nearest the planned 50,000 cells (49,349 cells at commit 7036f6f). Short chunks and
+the worst chunks still dip below 1.5 near three quarters full, since a window of about 100 new
+IDs is short.
+
 Pending inserts
 ~~~~~~~~~~~~~~~
 
@@ -210,6 +273,14 @@ the node limit. When the flags arrive it turns them into thermometer counts and 
 bank's number and the next counter value one-hot, so no carry chain follows the flags. Banks
 are numbered in bank order within a cycle.
 
+Inserts are numbered in the order of their compares, because every insert reaches the
+allocator exactly one cycle after its compare. A key that collided with a pending insert can
+therefore never be numbered before that insert has been numbered or refused. Were the order
+free, a refused insert could leave an empty slot in front of a key that has a number, and a
+later lookup of that key would stop at the empty slot and be answered over limit. The message
+model found this case. Refusals are monotone within a chunk, since the counter never falls, so
+an empty slot left by a refused insert lies only in front of keys that are refused as well.
+
 Node map credits
 ~~~~~~~~~~~~~~~~
 
@@ -220,12 +291,15 @@ credit returns when its pair leaves the collector. The collector holds 32 pairs,
 times four credits, so it cannot overflow. It sends a beat as soon as it holds a pair, and
 never holds pairs back for a full beat or for the end of the chunk, so pairs wait only for
 ``m_node_tready``. Back-pressure on ``m_node`` therefore stops inserts before any compare and
-never leaves a hole in a probe sequence.
+never leaves a hole in a probe sequence. The credit of an insert returns one cycle after its
+beat is accepted, which keeps ``m_node_tready`` off the paths to the banks. A new chunk starts
+only once the previous chunk's node map, status beat included, has left, so that status beats
+of short chunks cannot stack up behind a stalled ``m_node``.
 
 Back end
 --------
 
-Results return to the lanes out of order. The reassembly buffer holds 16 beat slots of four
+Results return to the lanes out of order. The reassembly buffer holds 32 beat slots of four
 edges. It keeps the first result of each edge until the second arrives, then writes the edge to
 the staging memory, a ``fakeram7_2048x39`` holding source and destination local IDs and a valid
 bit in 23 of its 39 bits, and increments the destination's degree. Edge admission stalls until
