@@ -7,6 +7,7 @@ export NUM_THREADS
 include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/equiv.mk
 
 export RESULTS_DIR = $(abspath $(BUILD_DIR))
 export REPORTS_DIR = $(RESULTS_DIR)/reports
