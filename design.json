@@ -69,6 +69,8 @@
   "bench": {
     "top": "sru_tb",
     "files": [
+      "tb/sru_tb_pkg.sv",
+      "tb/sru_tap_model.sv",
       "tb/sru_tb.sv"
     ],
     "inc": [
@@ -89,7 +91,9 @@
       "+test=limits",
       "+test=hazards",
       "+test=backpressure",
-      "+test=bist_abort"
+      "+test=bist_abort",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -101,7 +105,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/sru_func.sdc"
     ]

@@ -1,0 +1,71 @@
+Bacolod-SRU runs
+================
+
+Each row is one run that decided something. The records beside this table give the reports,
+the diagnosis and the fix. Slack is setup at SS with 5% OCV and 30 ps uncertainty, hold at FF,
+both in picoseconds. Area is the synthesized or placed standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 8 8 8 9 8 9 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+   * - ``trial-synthesis``
+     - 351a946
+     - synthesis
+     - -90 (placed)
+     -
+     -
+     -
+     -
+     - 43,798
+     - 7,164
+   * - ``throughput-model``
+     - 3928bc6
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``window-32``
+     - 7036f6f
+     - synthesis
+     - +15 (estimate)
+     -
+     -
+     -
+     -
+     - 49,349
+     - 8,355
+   * - ``first-route``
+     - 9941110
+     - detailed route
+     - +12 (global route)
+     - 0
+     - +10
+     - 8 edges
+     - 5,442
+     - 70,145
+     -
+   * - ``early-signoff``
+     - 9b0557c
+     - placement
+     - +4.2
+     - 0
+     -
+     -
+     -
+     - 49,158
+     -
