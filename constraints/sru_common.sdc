@@ -38,8 +38,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile*]
 if {$sru_mode eq "flow"} {
     # Layout flow: reset synchronizers are in the path.
     set_case_analysis 0 [get_ports scan_mode]
-    set_input_delay -clock clk -max 200 [get_ports scan_en]
-    set_input_delay -clock clk -min 0 [get_ports scan_en]
 } elseif {$sru_mode eq "shift"} {
     # Scan shift: every flop takes its scan input.
     set_case_analysis 1 [get_ports scan_en]
@@ -75,6 +73,12 @@ set_input_delay {*}$core_outside -max 400 $edge_inputs
 set_input_delay {*}$core_outside -min 0 $edge_inputs
 set_output_delay {*}$core_outside -max 400 [get_ports s_edge_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_edge_tready]
+
+# Scan enable in the layout flow, counted from the mean clock arrival like the other inputs
+if {$sru_mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 200 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
 
 # Node map and CSR streams to the feature loader
 set loader_outputs [get_ports {m_node_tvalid m_node_tdata[*] m_node_tkeep[*] m_node_tlast m_csr_tvalid m_csr_tdata[*] m_csr_tkeep[*] m_csr_tuser[*] m_csr_tlast}]

@@ -62,6 +62,17 @@ proc serpentine {items column_width} {
   return $ordered
 }
 
+# Order one group of flops in columns, entering at the end nearest a point
+proc group_order {items column_width x y} {
+  set ordered [serpentine $items $column_width]
+  lassign [lindex $ordered 0] first first_x first_y
+  lassign [lindex $ordered end] last last_x last_y
+  if {abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y)} {
+    set ordered [lreverse $ordered]
+  }
+  return $ordered
+}
+
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -91,15 +102,53 @@ foreach inst [$block getInsts] {
   dict lappend chains_by_clock $clock [concat $inst [center $inst]]
 }
 
-# Cut the core clock's flops into chains along the strip
-set core_flops [lsort -integer -index 1 [dict get $chains_by_clock $::env(SCAN_FUNC_CLOCK)]]
+# Group the core flops by the clock tree that will serve them
+# Flops behind one clock gate share their tree, and free flops share the
+# tap of their slice. A scan link between two groups sees the skew and the
+# derate of both branches, so each group is stitched as one run.
+set core [$block getCoreArea]
+set west_edge [expr {[$core xMin] + [um $::env(FP_WEST_WIDTH)]}]
+set slices $::env(FP_SLICES)
+set slice_width [expr {([$core xMax] - $west_edge) / double($slices)}]
+set groups [dict create]
+foreach item [dict get $chains_by_clock $::env(SCAN_FUNC_CLOCK)] {
+  lassign $item inst x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[llength [$clock_net getBTerms]]} {
+    set slice [expr {max(0, min($slices - 1, int(floor(($x - $west_edge) / $slice_width))))}]
+    set key "free $slice"
+  } else {
+    set key [$clock_net getName]
+  }
+  dict lappend groups $key $item
+}
+report_figure scan_groups [dict size $groups]
+
+# Join the groups in columns by their centres
+# The centres lie far sparser than the flops, so their columns are four
+# flop columns wide.
+set column_width [um $::env(SCAN_COLUMN_WIDTH)]
+set centres {}
+dict for {key items} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+  lappend centres [list $key $x $y]
+}
+set core_flops {}
+set x [$core xMin]
+set y [$core yMin]
+foreach centre [serpentine $centres [expr {4 * $column_width}]] {
+  set run [group_order [dict get $groups [lindex $centre 0]] $column_width $x $y]
+  lassign [lindex $run end] -> x y
+  set core_flops [concat $core_flops $run]
+}
+
+# Cut the joined runs into chains of equal length
 set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
 set per_chain [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
-set column_width [um $::env(SCAN_COLUMN_WIDTH)]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set part [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  dict set chains $chain [serpentine $part $column_width]
+  dict set chains $chain [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
 dict set chains $::env(SCAN_PCLK_CHAIN) \
   [serpentine [dict get $chains_by_clock $::env(SCAN_APB_CLOCK)] $column_width]
@@ -158,7 +207,19 @@ dict for {chain members} $chains {
   set out_net [new_net "scan_out_$chain"]
   [$buffer findITerm Y] connect $out_net
   $scan_out connect $out_net
-  report_figure scan_chain "$chain $clock [llength $flops]"
+
+  # Count the links that leave a clock net and the chain's length
+  set crossings 0
+  set length 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr crossings
+    }
+    lassign [center $from] from_x from_y
+    lassign [center $to] to_x to_y
+    incr length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  }
+  report_figure scan_chain "$chain $clock [llength $flops] flops, $crossings clock net changes, [format %.0f [dbu_to_um $length]] um"
 }
 
 # Remove the tie cells and buffers that held scan_out low
