@@ -307,7 +307,8 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - ``PERF_BANK_BUSY``
      - RO
      - 0
-     - Cycles in which a hash bank read or wrote, summed over the eight banks
+     - Cycles in which a hash bank read or wrote, summed over the eight banks. Sweep writes
+       count, so the register reads 2,048 after the sweep that follows reset.
    * - 0x02C
      - ``PERF_REPLAY_ARB``
      - RO
