@@ -29,7 +29,7 @@ $(BUILD_DIR)/$(1).inputs: FORCE | $(filter $(BUILD_DIR)/%,$(2))
 	 else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
 
-COMMON_INPUTS = flow/config.mk tools/tools.mk
+COMMON_INPUTS = flow/config.mk tools/tools.mk flow/macro_lef.py
 FLOW_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk)
 SETTING_VALUES = $(foreach v,$(FLOW_SETTINGS),$(v)=$($(v)))
 SYNTH_SETTINGS = $(filter SYNTH_% DESIGN_NAME VERILOG_FILES SDC_FILE ASAP7_USE_VT %_LIB_FILES \
@@ -69,6 +69,7 @@ $(eval $(call stamp,picture,flow/picture.tcl $(BUILD_DIR)/detail_place.def $(COM
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.inputs
 	$(call viewer_command,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	convert $(PICTURE_DOC_FILE) -resize 1200x -colors 64 doc/figures/sru_placement_small.png
 $(BUILD_DIR)/detail_place.def: $(BUILD_DIR)/detail_place.odb
 
 # Placement checks: unconstrained endpoints, macros, supply pins, SDC names
@@ -101,6 +102,7 @@ clean-flow:
 
 # Back end stages, project checks and protocol models
 -include flow/backend.mk
+include flow/macros.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 

@@ -29,8 +29,11 @@ export WC_MACRO_LIB_FILES = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 export BC_MACRO_LIB_FILES = $(WC_MACRO_LIB_FILES)
 export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(PRIMARY_VT_TAG)_1x_220121a.lef
+# The flow reads run-time copies of the macro LEFs, made by flow/macros.mk.
+MACRO_LEF_DIR           = $(abspath $(BUILD_DIR))/macros
+MACRO_LEFS              = $(foreach m,$(MACRO_NAMES),$(MACRO_LEF_DIR)/$(m).lef)
 export ADDITIONAL_LEFS  = $(foreach vt,$(wordlist 2,9,$(VT_TAGS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                          $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+                          $(MACRO_LEFS)
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE       = asap7sc7p5t
@@ -69,6 +72,10 @@ export FP_STAGING_ORIENT  = R270
 export FP_CSR_ORIENT      = R90
 # Macro pins face the channels and are reached from M5 tracks
 export FP_MACRO_PIN_LAYER = M5
+# The pin stubs lie 0.024 um from the macro's M4 supply straps, under an M4
+# obstruction that counts as wide metal. The run-time LEF starts both at the
+# wide-metal spacing past the stubs, so a via pad on a stub is legal.
+export MACRO_PIN_CLEARANCE = 0.072
 export MACRO_PLACE_HALO   = 2.0 2.0
 export MACRO_ROWS_HALO_X  = 2.0
 export MACRO_ROWS_HALO_Y  = 1.08
@@ -125,4 +132,4 @@ export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
 # Picture
 export PICTURE_WIDTH_PX   = 3000
 export PICTURE_DOC_WIDTH_PX = 2000
-export PICTURE_DOC_FILE   = $(CURDIR)/doc/figures/placement.png
+export PICTURE_DOC_FILE   = $(RESULTS_DIR)/place_doc.png

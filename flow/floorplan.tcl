@@ -89,24 +89,35 @@ proc macro_size {name orient} {
   return [list $width $height]
 }
 
-# Put the macro's pins on the vertical tracks that reach them
-proc align_pins {name layer_name} {
+# Put the macro's pins on the tracks that reach them
+# The pins are short stubs of the pin layer, so a via lands on one only
+# where a track of the access layer crosses a track of the pin layer at
+# its centre: x follows the access layer, y the pin layer.
+proc track_shift {position origin step} {
+  set shift [expr {($origin - $position) % $step}]
+  if {$shift > $step / 2} {
+    set shift [expr {$shift - $step}]
+  }
+  return $shift
+}
+
+proc align_pins {name access_layer} {
   set block [ord::get_db_block]
+  set tech [$block getTech]
   set inst [$block findInst $name]
-  set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
-  lassign [$grid getGridPatternX 0] origin count step
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    lassign [[$block findTrackGrid [$tech findLayer $access_layer]] getGridPatternX 0] x_origin x_count x_step
+    lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] y_origin y_count y_step
     set box [$iterm getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    set shift [expr {($origin - $center) % $step}]
-    if {$shift > $step / 2} {
-      set shift [expr {$shift - $step}]
-    }
+    set x_shift [track_shift [expr {([$box xMin] + [$box xMax]) / 2}] $x_origin $x_step]
+    set y_shift [track_shift [expr {([$box yMin] + [$box yMax]) / 2}] $y_origin $y_step]
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $shift}] $y
+    $inst setLocation [expr {$x + $x_shift}] [expr {$y + $y_shift}]
     return
   }
 }
@@ -117,6 +128,25 @@ proc place_one {name x y orient} {
   $inst setPlacementStatus PLACED
   align_pins $name $::env(FP_MACRO_PIN_LAYER)
   $inst setPlacementStatus FIRM
+}
+
+# Cover a row of macros and their halo, as aligned to the tracks
+proc row_keepout {names halo_x halo_y} {
+  set block [ord::get_db_block]
+  set box [[$block findInst [lindex $names 0]] getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [list [expr {[dbu_to_um $x1] - $halo_x}] [expr {[dbu_to_um $y1] - $halo_y}] \
+    [expr {[dbu_to_um $x2] + $halo_x}] [expr {[dbu_to_um $y2] + $halo_y}]]
 }
 
 proc snap {value step} {
@@ -152,10 +182,7 @@ foreach bank $banks {
   place_one $bank $x $bank_y $::env(FP_BANK_ORIENT)
   incr index
 }
-set first [$block findInst [lindex $banks 0]]
-set last [$block findInst [lindex $banks end]]
-lappend keepouts [list [expr {[dbu_to_um [[$first getBBox] xMin]] - $halo_x}] [expr {$bank_y - $halo_y}] \
-  [expr {[dbu_to_um [[$last getBBox] xMax]] + $halo_x}] [expr {$bank_y + $bank_height + $halo_y}]]
+lappend keepouts [row_keepout $banks $halo_x $halo_y]
 
 # Place the memory row: staging, the degree banks in two tiers, CSR
 # The degree banks of the upper tier face north and those of the lower
@@ -186,10 +213,7 @@ foreach degree $degree_rams {
 }
 set x [snap [expr {$x + 2 * ($degree_width + $gap)}] $site_width]
 place_one $csr $x $memory_y $::env(FP_CSR_ORIENT)
-set first [$block findInst $staging]
-set last [$block findInst $csr]
-lappend keepouts [list [expr {[dbu_to_um [[$first getBBox] xMin]] - $halo_x}] [expr {$memory_y - $halo_y}] \
-  [expr {[dbu_to_um [[$last getBBox] xMax]] + $halo_x}] [expr {$memory_y + $edge_height + $halo_y}]]
+lappend keepouts [row_keepout [concat $staging $degree_rams $csr] $halo_x $halo_y]
 
 # Keep cells out of the macro rows
 # The gaps between macros in a row are too narrow for taps, so the rows

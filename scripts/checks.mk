@@ -25,7 +25,7 @@ checks: check-floorplan check-scan check-scan-fault check-reset-rtl check-reset-
         check-reset-fault check-vt-synth check-vt-layout
 
 # Cell models and summary from the slow-corner Liberty
-$(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES)
+$(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES) $(MACRO_LEFS)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/liberty_models.py --out $@ --json $(CELL_SUMMARY) \
 	  --liberty $(WC_NLDM_LIB_FILES) --lef $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -21,17 +21,24 @@ name = "mbist"
 sdc = ["constraints/sru_mbist.sdc"]
 
 # Macros
+# The layout reads a copy of each kit LEF made at build time by flow/macro_lef.py, with the M4
+# obstruction and supply straps pulled back 0.096 um from the pin edge so that a via pad on a
+# pin keeps the wide-metal spacing. The kit ships no layout of these macros; what lies inside
+# that strip of the real macro is unknown.
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/flow/macros/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/flow/macros/fakeram7_2048x39.lef"
 model = ["tb/models/fakeram7_2048x39.v"]
 
 # The kit's model of this register file has other ports than its LEF and Liberty.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/flow/macros/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # Scan is stitched in the layout flow
