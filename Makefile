@@ -67,10 +67,20 @@ place: $(BUILD_DIR)/detail_place.odb $(BUILD_DIR)/place.png
 # Layout picture
 $(eval $(call stamp,picture,flow/picture.tcl $(BUILD_DIR)/detail_place.def $(COMMON_INPUTS)))
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.inputs
-	$(call viewer_command,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null \
+	PICTURE_DEF=$(RESULTS_DIR)/detail_place.def PICTURE_FILE=$(RESULTS_DIR)/place.png \
+	  $(call viewer_command,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	convert $(PICTURE_DOC_FILE) -resize 1200x -colors 64 doc/figures/sru_placement_small.png
 $(BUILD_DIR)/detail_place.def: $(BUILD_DIR)/detail_place.odb
+
+# Picture of the routed design
+$(eval $(call stamp,route_picture,flow/picture.tcl $(FINAL_DIR)/$(DESIGN_NAME).def $(COMMON_INPUTS)))
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/route_picture.inputs
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(RESULTS_DIR)/route.png \
+	  $(call viewer_command,flow/picture.tcl,$(LOG_DIR)/route_picture.log) > /dev/null \
+	  || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+	convert $(PICTURE_DOC_FILE) -resize 1200x -colors 64 doc/figures/sru_routed_small.png
+route-picture: $(BUILD_DIR)/route.png
 
 # Placement checks: unconstrained endpoints, macros, supply pins, SDC names
 check-place: $(BUILD_DIR)/detail_place.odb

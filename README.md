@@ -7,9 +7,9 @@ the node map and a CSR adjacency in local IDs on two more streams. It is one fla
 at 1.0 GHz with about 50,000 cells and 14 SRAM macros, configured over APB and tested through
 an IEEE 1149.1 TAP with memory BIST.
 
-![Placed design](doc/figures/sru_placement_small.png)
+![Routed design](doc/figures/sru_routed_small.png)
 
-*Placed design, commit bb88173: hash banks in the upper row, staging, degree and CSR memories
+*Routed design, commit 0caabf6: hash banks in the upper row, staging, degree and CSR memories
 in the lower row, lanes to the north, back end to the south.*
 
 ## Status
