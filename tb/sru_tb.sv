@@ -39,8 +39,12 @@ module sru_tb;
   localparam int READY_MIN_CYCLES = 256;
   localparam int READY_MAX_CYCLES = 280;
 
-  // Reads of each fresh ID in the power-virus window
-  localparam int VIRUS_PROBES = 8;
+  // Reads of each fresh ID in the power-virus window; twelve make the window about 3.5 us
+  localparam int VIRUS_PROBES = 12;
+
+  // Power-virus beats of fresh IDs, and those left out of the window at each end
+  localparam int VIRUS_BEATS = (MAX_EDGES - MAX_NODES / 2) / 4;
+  localparam int VIRUS_MARGIN_BEATS = 24;
 
   // Clocks and resets
   logic clk;
@@ -770,6 +774,22 @@ module sru_tb;
     wait_pclk(40);
   endtask
 
+  // Read PERF_BANK_BUSY together with the PERF_CYCLES of the same status snapshot. A read
+  // takes 3 pclk cycles and the snapshot is renewed every 6, so PERF_BANK_BUSY read straight
+  // after PERF_CYCLES has changed comes from the snapshot that changed it.
+  task automatic read_busy_snapshot(output logic [31:0] busy, output logic [31:0] cycles);
+    logic [31:0] cycles_before;
+    apb_read(ADDR_PERF_CYCLES, cycles_before);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_read(ADDR_PERF_CYCLES, cycles);
+      if (cycles != cycles_before) begin
+        apb_read(ADDR_PERF_BANK_BUSY, busy);
+        return;
+      end
+    end
+    fail("PERF_CYCLES did not advance in 8 reads");
+  endtask
+
   // ------------------------------------------------------------------
   // TAP driver
 
@@ -1041,8 +1061,11 @@ module sru_tb;
     int pick;
     int row;
     int waited;
+    int last_bank;
+    logic [10:0] last_slot;
     bit found;
-    note("power virus: 1536 inserts on their home slots, then fresh IDs probing eight banks each");
+    note($sformatf("power virus: 1536 inserts on their home slots, then fresh IDs of %0d reads each",
+                   VIRUS_PROBES));
     table_model = new();
     table_model.clear();
     for (int b = 0; b < 8; b++)
@@ -1072,18 +1095,23 @@ module sru_tb;
       chunk.add_beat(4'hF, src, dst, 1'b0, 0);
     end
 
-    // Fresh IDs past the node limit: lane k starts in bank k, and a step of 1 mod 8 walks
-    // the lanes through the banks in step, with collisions up to the last probe.
-    for (int beat = 0; beat < (MAX_EDGES - MAX_NODES / 2) / 4; beat++) begin
+    // Fresh IDs past the node limit. Lane k starts in bank k with a step of 1 mod 8, so the
+    // lanes stay in step and read eight different banks in every cycle. When two IDs of one
+    // lane end on the same free slot a few cycles apart, the later one finds the slot taken
+    // and probes on, which puts its lane out of step. Each lane therefore ends its IDs on the
+    // free slots of one bank in turn.
+    for (int beat = 0; beat < VIRUS_BEATS; beat++) begin
       for (int lane = 0; lane < 8; lane++) begin
+        last_bank = (lane + VIRUS_PROBES - 1) % 8;
+        last_slot = 11'(free_rows[last_bank][beat % free_rows[last_bank].size()] * 8 + last_bank);
         found = 1'b0;
         for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
-          home = 11'(rand_below(256) * 8 + lane);
           step = 11'(rand_below(256) * 8 + 1);
+          home = last_slot - 11'(VIRUS_PROBES - 1) * step;
           found = 1'b1;
           slot = home;
-          for (int probe = 0; probe < VIRUS_PROBES; probe++) begin
-            if (table_model.occupied[slot] != (probe < VIRUS_PROBES - 1))
+          for (int probe = 0; probe < VIRUS_PROBES - 1; probe++) begin
+            if (!table_model.occupied[slot])
               found = 1'b0;
             slot = slot + step;
           end
@@ -1103,29 +1131,32 @@ module sru_tb;
         src[e] = ids[2*e];
         dst[e] = ids[2*e+1];
       end
-      chunk.add_beat(4'hF, src, dst, beat == (MAX_EDGES - MAX_NODES / 2) / 4 - 1,
+      chunk.add_beat(4'hF, src, dst, beat == VIRUS_BEATS - 1,
                      beat == 0 ? MAX_NODES : 0);
     end
     clear_perf();
     send_chunk(chunk);
 
-    // Open the window once the misses fill the lanes
+    // Open the window once the fresh IDs have kept every lane full for a while. The status
+    // snapshot can be 16 pclk cycles old, which the margin covers.
     waited = 0;
-    while (!(drive_chunk == chunk && drive_beat > MAX_NODES / 8 + 16) && waited < 40000) begin
+    while (!(drive_chunk == chunk && drive_beat >= MAX_NODES / 8 + VIRUS_MARGIN_BEATS) &&
+           waited < 40000) begin
       @(posedge clk);
       waited++;
     end
     start_ns = $realtime;
-    apb_read(ADDR_PERF_BANK_BUSY, busy_start);
-    apb_read(ADDR_PERF_CYCLES, cycles_start);
+    read_busy_snapshot(busy_start, cycles_start);
+
+    // Close it while the last beats still wait at the input
     waited = 0;
-    while (chunk.last_beat_cycle == 0 && waited < 40000) begin
+    while (!(drive_chunk == chunk &&
+             drive_beat >= MAX_NODES / 8 + VIRUS_BEATS - VIRUS_MARGIN_BEATS) && waited < 40000) begin
       @(posedge clk);
       waited++;
     end
     end_ns = $realtime;
-    apb_read(ADDR_PERF_BANK_BUSY, busy_end);
-    apb_read(ADDR_PERF_CYCLES, cycles_end);
+    read_busy_snapshot(busy_end, cycles_end);
     if (node_chunks_completed != 0)
       fail("power virus: lookup ended inside the window");
     $display("FIGURE virus_start_ns %0.1f", start_ns);
