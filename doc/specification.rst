@@ -379,3 +379,142 @@ Modes
    * - mbist
      - clk 1 ns, pclk 10 ns, tck 40 ns
      - scan_en 0, scan_mode 0, collar select 1
+
+Floorplan
+---------
+
+The outline is a 5:1 strip between the sampler to the north and the feature loader to the
+south. The core is sized from the synthesized area at the starting utilization of 52%:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = \sqrt{5 A_{core}}, \qquad H = A_{core} / W
+
+The macros take 13,515.5 um2 (eight ``fakeram_256x64`` of 702 um2, two ``fakeram7_2048x39`` of
+3,387 um2, four ``fakeregfile_128x64`` of 281 um2). At commit 0caabf6 synthesis gave 8,558 um2 of
+cells, so the core is 461.1 x 92.1 um. The outline is frozen at RTL freeze.
+
+Rows run along the strip in data flow order from north to south. The floorplan script finds
+the macros by their masters and instance names and places them by rule.
+
+.. list-table:: Bands, north to south (commit 0caabf6)
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - 15.7 um
+     - Input registers under their pins, lanes with hash and replay queues
+   * - Bank row
+     - 20.7 um
+     - Eight ``fakeram_256x64``, R90, one per slice, pins facing south
+   * - Middle
+     - 16.6 um
+     - Arbiters, compare and bypass, allocator at the centre, reassembly, node map collector
+   * - Memory row
+     - 24.3 um
+     - Staging (R270) and CSR (R90) ``fakeram7_2048x39`` with the four degree banks between
+       them, 48.4 to 454.8 um
+   * - South
+     - 14.8 um
+     - Scatter, degree logic and output packers, output registers under their pins
+
+The west 40 um holds the clock entry, the reset synchronizers, the APB registers, the TAP, the
+BIST sequencer and the crossings. East of it the lookup section is cut into eight slices of
+52.6 um, and lane ``k``, its input pins and bank ``k`` share slice ``k``. The rotated macros
+have their signal pins on M4 at one long edge. Each macro is placed so that every pin lies on
+an M5 track and an M4 track, and the layout reads a copy of the kit's LEF whose M4 obstruction
+and supply straps stop 0.096 um short of the pin edge, so that a via on a pin keeps the
+wide-metal spacing of 0.072 um. The kit ships no layout of these macros, and what the real macro
+holds in that strip is unknown.
+
+Layer plan
+~~~~~~~~~~
+
+Signals use M1 to M7. Requests run on M6, and responses and the middle band's buses on M4
+and M6. The review estimated about 920 wires on M6 at the centre against 840 tracks. Global
+routing at commit 0caabf6 used 41.5% of the free M6 tracks at the centre (527 wires on 1,269),
+44.9% of M4 and 39.3% of M2, well under the limit of 85%.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - row
+     - Rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - Vertical straps, reaching the macros' M4 supply pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - Horizontal straps, one pitch over the whole block since M6 is the only horizontal layer
+       that crosses the macro rows
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - Vertical straps
+   * - M8, M9
+     - 1.6 um
+     - 8.0 um
+     - Power-only meshes, via arrays at every crossing
+
+The pitch is the distance between two straps of one net. The M6 to M7 cuts are spaced at
+0.078 um and the M8 to M9 cuts at 0.114 um, wider than the grid generator's own arrays, to meet
+the via spacing rules.
+
+Bump map
+~~~~~~~~
+
+The chip's bumps lie on a 50 um grid. Two rows cross the strip at 25 um above and below its
+centre line, with bump centres every 50 um from x = 25 um, alternating VDD and VSS along each
+row and between rows. A 461 um strip holds nine bumps of each rail. The IR analysis is fed at
+those bumps and nowhere else, at points every 4 um on each M9 strap under each 16 um pad, 72
+points a rail. Static drop scales with current, so the limit of 3% at 1.25 times power-virus
+power is held as 2.4% at the simulated power. The integration notes give the placement rule
+that keeps this phase in all sixteen copies.
+
+Power virus
+~~~~~~~~~~~
+
+The power-virus workload is the lookup phase with every lane sending fresh IDs and every bank
+busy in every cycle. A chunk can number at most 1,536 IDs, so the testbench fills the table to
+the node limit and then sends fresh IDs that probe through occupied slots and end over limit.
+Each lane's IDs start in its own bank and step by one bank a probe, so the eight lanes stay in
+step and never meet in a bank, and each ID ends on a free slot of one bank in turn. The run
+prints the window in which all eight banks read or write in every cycle, which sign-off uses for
+power. An over-limit miss rewrites its empty slot as empty, which takes the port for one cycle
+like an insert. The SRAM models carry no power, so the macros add 4 mW for each
+``fakeram_256x64``, 6 mW for each ``fakeram7_2048x39`` and 3 mW for each
+``fakeregfile_128x64`` at full rate, and every power and IR figure is an estimate.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge. An unloaded spine of five BUFx12f buffers takes it 253 um to
+the centre of the strip, and a balanced tree of equal wire reaches the eight slice taps. A trunk
+fed from the west end would put slice 7 up to 190 ps behind slice 0 at the slow corner. Below
+each tap the tree builder makes a local tree with a skew bound of 20 ps, and the clock gates'
+branches are built first so that the second pass balances them against free registers. The
+SRAM clock pins are taken off before the tree and hung on a buffer at register depth after it.
+``pclk`` and ``tck`` have small trees in the west block. At global route of the first
+placement the slice taps lay within 6 ps of each other at SS and 4.7 ps at FF, and the port
+registers within 43 ps of their mean at SS, against 50 ps allowed.
+
+Scan chains are stitched one gated clock net at a time, so that consecutive flops share their
+clock path. Stitched by location alone, 12,049 of 17,869 links joined different gate branches,
+where the 5% derate on the unshared tree failed hold and cost 12,171 hold buffers; grouped, the
+tree needed 3,039.
