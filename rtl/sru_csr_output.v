@@ -130,6 +130,7 @@ module sru_csr_output (
   wire         queue_ready = (queue_count != 3'd0);
   wire         pack_clk;
   reg  [15:0]  pack_keep;
+  integer      field;
 
   assign queue_pop = queue_ready & (~pack_full | pack_load);
 
@@ -148,7 +149,9 @@ module sru_csr_output (
       pack_data  <= {112'd0, 5'd0, queue[queue_head]};
       pack_count <= 4'd1;
     end else begin
-      pack_data[16*pack_count[2:0] +: 16] <= {5'd0, queue[queue_head]};
+      for (field = 0; field < 8; field = field + 1)
+        if (pack_count[2:0] == field[2:0])
+          pack_data[16*field +: 16] <= {5'd0, queue[queue_head]};
       pack_count <= pack_count + 4'd1;
     end
   end
