@@ -49,7 +49,9 @@ export GDS_PIN_DATATYPE     = 251
 # Hand-off views and ECO
 export VIEWS_SDC            = constraints/sru_func.sdc
 export VIEW_CORNERS         = slow fast
-export SIGNOFF_PARASITICS  ?= $(abspath build/signoff/sru/parasitics)
+# The ECO extracts its own parasitics unless a folder of sign-off SPEF of this same
+# layout is named here.
+export SIGNOFF_PARASITICS  ?= none
 export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
 PYTHON_EXE ?= python3
@@ -70,10 +72,9 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/detail_route.odb
 final: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
-$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final.odb
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/eco.odb
 
-# Timing ECO on the final database, with the sign-off parasitics when a
-# sign-off run has left them
+# Timing ECO on the final database; it writes the sign-off DEF and netlist
 $(eval $(call stamp,eco,flow/eco.tcl $(BUILD_DIR)/final.odb $(STAGE_INPUTS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef),$(SETTING_VALUES)))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 	$(call pnr_command,flow/eco.tcl,$(LOG_DIR)/eco.log) > /dev/null || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
@@ -90,7 +91,7 @@ gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 # Hand-off views, one corner a session
 VIEW_FILES = $(FINAL_DIR)/$(DESIGN_NAME).lef $(FINAL_DIR)/$(DESIGN_NAME).sdc \
              $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef)
-$(eval $(call stamp,views,flow/views.tcl $(BUILD_DIR)/final.odb $(STAGE_INPUTS) $(VIEWS_SDC),$(SETTING_VALUES)))
+$(eval $(call stamp,views,flow/views.tcl $(BUILD_DIR)/eco.odb $(STAGE_INPUTS) $(VIEWS_SDC),$(SETTING_VALUES)))
 $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.inputs
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call pnr_command,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) > /dev/null \

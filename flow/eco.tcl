@@ -99,8 +99,12 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Write the sign-off layout and netlist before extraction, which drops the router's patches
 write_stage eco
-write_def $::env(RESULTS_DIR)/eco.def
+set name $::env(DESIGN_NAME)
+file mkdir $::env(FINAL_DIR)
+write_def $::env(FINAL_DIR)/$name.def
+write_verilog -remove_cells [masters_matching $::env(PHYSICAL_CELL_PATTERNS)] $::env(FINAL_DIR)/$name.v
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 report_corner_figures eco

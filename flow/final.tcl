@@ -33,10 +33,7 @@ check_power_grid -net VSS
 # Write the layout and netlist before extraction, which drops the
 # router's patches
 write_stage final
-set name $::env(DESIGN_NAME)
-file mkdir $::env(FINAL_DIR)
-write_def $::env(FINAL_DIR)/$name.def
-write_verilog -remove_cells [masters_matching $::env(PHYSICAL_CELL_PATTERNS)] $::env(FINAL_DIR)/$name.v
+write_def $::env(RESULTS_DIR)/final.def
 
 # Report timing on extracted parasitics at both corners
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing

@@ -18,7 +18,7 @@ if {$corner eq "slow"} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/final.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 source $::env(SET_RC_TCL)
 set_layers
 
