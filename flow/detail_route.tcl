@@ -8,7 +8,7 @@ read_guides $::env(RESULTS_DIR)/global_route.guide
 # Route signals on M1 to M7; M8 and M9 carry the supply meshes alone
 set drc_file $::env(REPORTS_DIR)/detail_route_drc.rpt
 detailed_route -output_drc $drc_file \
-  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # Count the violations left by the router

@@ -93,7 +93,7 @@ global_route -end_incremental
 
 # Route the changed nets and fill again
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 filler_placement $fillers
 global_connect
