@@ -1798,6 +1798,20 @@ module sru_tb;
     wait_pclk(40);
     chunk = random_chunk("after_all_resets", 500, 950);
     run_chunk(chunk, 30000);
+
+    // rst_n in scan mode, where it bypasses the synchronizer: the core must reset while the
+    // pin is low, and run again while scan_mode stays high once it is released
+    note("resets: rst_n alone in mid-lookup with scan_mode high");
+    start_traffic("during_scan_mode_reset", 500, 600, 100, chunk);
+    @(posedge clk);
+    #(0.25 * period_ns);
+    scan_mode = 1'b1;
+    pulse_core_reset(0.4);
+    wait_core_ready(READY_MAX_CYCLES + 100, "rst_n in scan mode");
+    scan_mode = 1'b0;
+    wait_pclk(40);
+    chunk = random_chunk("after_scan_mode_reset", 500, 950);
+    run_chunk(chunk, 30000);
   endtask
 
   // ------------------------------------------------------------------
