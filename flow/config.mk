@@ -96,10 +96,14 @@ export PDN_M6_WIDTH       = 0.288
 export PDN_M6_PITCH       = 5.4
 export PDN_M7_WIDTH       = 0.544
 export PDN_M7_PITCH       = 10.8
-export PDN_M8_WIDTH       = 1.6
-export PDN_M8_PITCH       = 8.0
-export PDN_M9_WIDTH       = 1.6
+# M8 is at the kit's maximum width, and both meshes keep the 1.0 um spacing
+# of wide metal between VDD and VSS.
+export PDN_M8_WIDTH       = 2.0
+export PDN_M8_PITCH       = 6.0
+export PDN_M9_WIDTH       = 3.0
 export PDN_M9_PITCH       = 8.0
+export PDN_DEGREE_M7_WIDTH = 0.544
+export PDN_DEGREE_M7_PITCH = 5.4
 export PDN_M6_M7_CUT_PITCH = 0.078
 export PDN_M8_M9_CUT_PITCH = 0.114
 

@@ -201,11 +201,22 @@ scheme = "qualified"
 from = ["u_config_link.snap_status", "u_config_link.snap_last_chunk", "u_config_link.snap_error", "u_config_link.snap_chunks", "u_config_link.snap_counts", "u_config_link.xfer_clear", "u_config_link.xfer_node_limit", "u_config_link.xfer_enable", "u_config_link.xfer_edge_limit"]
 reason = "held snapshot and transfer registers, captured on the other side only when the synchronized acknowledge or request of the handshake says they are stable"
 
+# The reset synchronizers assert asynchronously through their clear pins, so the pins reach
+# every register's synchronous reset input. Release is synchronized by the two flops, and a
+# reset lasts at least four cycles, so a register that samples the asserting edge late takes
+# its reset value one edge later.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
+to = ["u_reset_core.reset_stage*", "u_reset_apb.reset_stage*"]
 modes = ["func", "mbist"]
-reason = "asynchronous assertion and synchronous release through the two-flop reset synchronizer of each domain"
+reason = "release through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion through the synchronizer's clear pins to every register's synchronous reset; held at least four cycles, so a late sample takes effect one edge later"
 
 [[crossing]]
 scheme = "other"
