@@ -129,3 +129,9 @@ ci-function:
 
 ci-early: $(BUILD_DIR)/detail_place.def
 	signoff run signoff/sru.toml --early $(BUILD_DIR)/detail_place.def --out build/signoff/ci-early -j $(NUM_THREADS)
+
+# Sign-off: the whole flow to GDS, the sign-off command, and the project's own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/sru.toml -j $(NUM_THREADS)
+	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=eco
