@@ -380,6 +380,14 @@ Modes
      - clk 1 ns, pclk 10 ns, tck 40 ns
      - scan_en 0, scan_mode 0, collar select 1
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 372912f. The outline that goes with it is a die of
+463.212 x 94.230 um and a core of 461.052 x 92.070 um, sized at the starting utilization of
+52% from the synthesized area, with the bands and macro places below. A later RTL change needs
+a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 
