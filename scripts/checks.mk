@@ -22,7 +22,7 @@ RESET_FAULT       ?= sru_csr_output.v:m_csr_tvalid
         check-vt-synth check-vt-layout
 
 checks: check-floorplan check-scan check-scan-fault check-reset-rtl check-reset-netlist \
-        check-reset-fault check-vt-synth check-vt-layout
+        check-reset-fault check-vt-synth check-vt-layout check-allocator
 
 # Cell models and summary from the slow-corner Liberty
 $(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES) $(MACRO_LEFS)
@@ -70,3 +70,12 @@ check-vt-synth: $(SYNTH_NETLIST_FILE)
 
 check-vt-layout: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py --netlist $< --max-slvt $(SYNTH_SLVT_MAX_PCT)
+
+# Allocator round trip on the sign-off layout and parasitics at SS (DR-12: 100 ps)
+ALLOCATOR_SLACK_MIN_PS ?= 100
+.PHONY: check-allocator
+check-allocator:
+	CHECK_DEF=build/signoff/sru/layout/final.def CHECK_SPEF=build/signoff/sru/parasitics/SS.spef \
+	  ALLOCATOR_SLACK_MIN_PS=$(ALLOCATOR_SLACK_MIN_PS) \
+	  $(call viewer_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator.log) > /dev/null; \
+	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator.log; exit $$status
