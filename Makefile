@@ -119,7 +119,7 @@ include model/murphi/model.mk
 # Continuous integration
 # Function checks from the sources, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early sign-off of the placed design.
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 ci: ci-function check-place check-floorplan check-floorplan-fault equiv ci-early
