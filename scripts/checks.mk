@@ -79,3 +79,12 @@ check-allocator:
 	  ALLOCATOR_SLACK_MIN_PS=$(ALLOCATOR_SLACK_MIN_PS) \
 	  $(call viewer_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator.log) > /dev/null; \
 	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator.log; exit $$status
+
+# IR drop maps of the last sign-off run, for the documents
+IR_RUN ?= build/signoff/sru
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv $(CHECK_DIR)/ir_vdd.png
+	$(PYTHON) scripts/ir_map.py --ground $(IR_RUN)/ir/VSS.voltage.csv $(CHECK_DIR)/ir_vss.png
+	convert $(CHECK_DIR)/ir_vdd.png -scale 300% doc/figures/ir_vdd_$(IR_MAP_NAME).png
+	convert $(CHECK_DIR)/ir_vss.png -scale 300% doc/figures/ir_vss_$(IR_MAP_NAME).png

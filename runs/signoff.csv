@@ -1,0 +1,19 @@
+name,figure,value
+sru,bench_lookup_ids_per_cycle,1.908
+sru,bench_lookup_ids_per_cycle_last_nodes,1.769
+sru,bench_virus_bank_busy_share,1
+sru,bench_virus_end_ns,5809.5
+sru,bench_virus_start_ns,2262.5
+sru,cell_area_um2,11520.2
+sru,core_area_um2,42449.1
+sru,die_area_um2,43648.5
+sru,excepted_endpoints,25011
+sru,exceptions,11
+sru,hold_slack_ns,0.012913
+sru,max_delays_ns,1
+sru,period_ns,1
+sru,power_mw,132.585
+sru,setup_slack_ns,0.056948
+sru,synth_cells,49335
+sru,timed_endpoints,113647
+sru,wire_length_um,673780
