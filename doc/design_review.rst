@@ -64,7 +64,7 @@ column names the test or run that covers it. Test names are the testbench runs
      - medium
      - Reload after ``rst_n``, update after ``preset_n``; ready outputs fall as soon as their
        reset asserts.
-     - ``resets``
+     - ``resets`` (each reset alone, in each cycle of a transfer, and ``rst_n`` in scan mode)
    * - DR-08
      - At ``REPLAY_DEPTH`` 4 lookup settles near 1.1 to 1.3 IDs a cycle.
      - medium
@@ -76,25 +76,27 @@ column names the test or run that covers it. Test names are the testbench runs
        corner.
      - high
      - An unloaded spine to the centre and a balanced tree to the eight slice taps.
-     - Clock tree run; sign-off clock check at SS and FF
+     - ``make clock-report`` at SS and FF; sign-off clock check (``final-signoff``)
    * - DR-10
      - Nine bumps a rail give 2.8 to 4.8% of drop with feeds under the pads.
      - high
      - Dense power-only M8 and M9 meshes with via arrays, feeds on every strap under each pad,
        clock gating.
-     - Sign-off IR with the bump feed points and power-virus activity
+     - Sign-off IR with the bump feed points and power-virus activity (``first-signoff``,
+       ``ir-hot-spot``)
    * - DR-11
      - Requests and responses need about 920 wires on M6 at the centre against about 840
        tracks.
      - high
      - Layer plan with requests on M6, responses and middle-band buses on M4 and M6, collector
        and reassembly in two halves, fixed M6 strap pitch.
-     - Global route of the first placement with the full grid
+     - Global route with the full grid, M6 use at the centre reported (``first-route``,
+       ``ir-hot-spot``)
    * - DR-12
      - The allocator round trip with a carry chain after the flags misses by about 37 ps at LVT.
      - high
      - Precomputed counter sums, thermometer counts and one-hot selects.
-     - Setup at SS on the synthesized netlist and at placement
+     - ``make check-allocator`` on the sign-off layout at SS (``final-signoff``)
    * - R2-1
      - A short chunk's scatter overwrites the CSR memory while the previous chunk's columns
        wait behind a stalled ``m_csr``.
@@ -135,3 +137,16 @@ column names the test or run that covers it. Test names are the testbench runs
      - A BIST request stops new chunks, waits until the started chunk has left, then clears the
        clean flag and starts. ``rst_n`` ends a chunk that cannot finish.
      - ``bist_abort``
+   * - M-1
+     - Status beats of short chunks stack up behind a stalled ``m_node`` until a collector
+       half overflows (message model).
+     - medium
+     - A chunk starts only once the previous node map, status beat included, has left.
+     - Message model; ``backpressure``
+   * - M-2
+     - A key that collided with a pending insert is numbered before that insert is refused;
+       the empty slot then answers the numbered key over limit (message model).
+     - high
+     - Inserts are numbered in compare order, one cycle after the compare.
+     - Message model; ``limits`` and ``hazards``
+

@@ -69,3 +69,34 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      -
      - 49,158
      -
+   * - ``first-signoff``
+     - 0caabf6
+     - sign-off
+     - +55.0
+     - 0
+     - -3.3
+     - 29 edges
+     - 2
+     - 63,569
+     - 11,483
+   * - ``ir-hot-spot``
+     - f8c5993
+     - power and IR
+     - +42.2
+     - 0
+     - +13.5
+     - 37 edges
+     - 0 (router)
+     -
+     -
+   * - ``final-signoff``
+     - f8c5993
+     - sign-off
+     - +56.9
+     - 0
+     - +12.9
+     - 37 edges
+     - 0
+     - 64,609
+     - 11,520
+
