@@ -124,11 +124,11 @@ Hand-off views
      - Layout, with the SRAMs as their abstracts
    * - ``sru.lef``
      - Abstract with pins and obstructions
-   * - ``sru_ss.lib``, ``sru_ff.lib``
+   * - ``sru_slow.lib``, ``sru_fast.lib``
      - Timing models at SS and FF, each written alone
    * - ``sru.v``
      - Final netlist with scan
-   * - ``sru_ss.spef``, ``sru_ff.spef``
+   * - ``sru_slow.spef``, ``sru_fast.spef``
      - Parasitics
    * - ``sru.sdc``
      - Functional constraints without drivers
