@@ -17,5 +17,9 @@ at the rotated SRAMs. The router first found no access point for any macro pin, 
 macros were aligned to the M5 tracks in x but not to M4 in y; once shifted, the via pads broke
 spacing to the macros' M4 obstruction, which surrounds each 24 nm pin. And the tree's repair
 inserted 11,988 hold buffers for 14,007 endpoints, mostly scan links between registers under
-different clock gates, with about 100 ps between gated and free registers. Both are being
-fixed in the floorplan and in the chain order; this run gave no sign-off database.
+different clock gates, with about 100 ps between gated and free registers. This run gave no
+sign-off database. Commit 4492844 snapped the macros to both pin grids and pulled the M4
+obstruction back from the pins in a build-time copy of each LEF, which took the violations at
+the macros from 4,072 to none. Commit f7ca472 stitched the scan chains one gated clock net at a
+time, which cut the hold buffers from 12,171 to 3,039 and raised setup at the tree from 1.6 to
+13.6 ps.
