@@ -71,3 +71,12 @@ two other survivors of the reset synchronizer.
 
 The IR and power figures rest on the stated full-rate power of the SRAMs and on their typical
 timing view, so they are estimates. The DRC deck ran on 94 of the 470 windows of the die.
+
+Clean rebuild
+-------------
+
+``make signoff`` then ran in a fresh clone of commit 03e7559 with an empty build folder. It
+rebuilt everything from synthesis to GDS, ran the sign-off command and the project's own checks
+in 61 minutes, and gave the same layout (the same GDS size, 97,863,388 bytes) and the same
+verdict: SIGNOFF OPEN, 28 checks passed including record against ``runs/signoff.csv``, only
+mutants open, and every own check passed.

@@ -20,7 +20,8 @@ commit f8c5993 ended **SIGNOFF OPEN**: 27 checks passed, and the mutation score 
 testbench, 25 of 30 mutants caught against 26 required, is open in `signoff/pending`. Every
 other target below is met. The RTL is frozen at commit 372912f. Figures of the SRAMs' power
 and timing rest on their stated full-rate power and typical-only views, so power and IR drop
-are estimates.
+are estimates. `make signoff` from a clean checkout of commit 03e7559 rebuilt the same layout
+and gave the same verdict, with 28 checks passed and every own check passing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
