@@ -121,3 +121,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lookup_ids_per_cycle"
 min = 1.5
+
+# Outline fixed at RTL freeze: die 463.212 x 94.230 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43650
