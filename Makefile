@@ -98,7 +98,8 @@ check-floorplan: $(BUILD_DIR)/detail_place.odb
 	CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/detail_place.def \
 	  $(call viewer_command,scripts/check_floorplan.tcl,$(LOG_DIR)/check_placed.log)
 
-# Run the check on a copy with bank 0 turned and expect it to fail
+# Run the check on a copy with bank 0 turned, and on a floorplan with a wider
+# die, and expect both to fail
 check-floorplan-fault: $(BUILD_DIR)/detail_place.odb
 	awk '/ $(FP_BANK_MACRO) \+ (FIXED|PLACED)/ && !done { sub(/ W ;/, " N ;"); done = 1 } { print }' \
 	  $(RESULTS_DIR)/detail_place.def > $(RESULTS_DIR)/detail_place_fault.def
@@ -106,6 +107,11 @@ check-floorplan-fault: $(BUILD_DIR)/detail_place.odb
 	  $(call viewer_command,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_fault.log); then \
 	  echo "FAIL: the check passed a turned bank macro"; exit 1; \
 	else echo "PASS: the check refused a turned bank macro"; fi
+	awk '/^DIEAREA/ { $$7 = $$7 + 1080 } { print }' $(RESULTS_DIR)/floorplan.def > $(RESULTS_DIR)/floorplan_fault.def
+	if CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/floorplan_fault.def \
+	  $(call viewer_command,scripts/check_floorplan.tcl,$(LOG_DIR)/check_outline_fault.log); then \
+	  echo "FAIL: the check passed a die 1.08 um wider than the frozen outline"; exit 1; \
+	else echo "PASS: the check refused a die 1.08 um wider than the frozen outline"; fi
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.inputs $(BUILD_DIR)/synth.v
@@ -135,3 +141,8 @@ ci-early: $(BUILD_DIR)/detail_place.def
 signoff: gds
 	signoff run signoff/sru.toml -j $(NUM_THREADS)
 	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=eco
+
+# Run a script of your own in the router with the flow's settings
+.PHONY: pnr-script
+pnr-script:
+	$(call pnr_command,$(SCRIPT),$(LOG_DIR)/pnr_script.log)

@@ -385,8 +385,12 @@ RTL freeze
 
 The RTL is frozen at commit 372912f. The outline that goes with it is a die of
 463.212 x 94.230 um and a core of 461.052 x 92.070 um, sized at the starting utilization of
-52% from the synthesized area, with the bands and macro places below. A later RTL change needs
-a reason from a report, a review or a failing test.
+52% from the synthesized area, with the bands and macro places below. The flow settings hold
+this die and core (``DIE_SIZE`` and ``CORE_SIZE``), so a change of synthesis can no longer move
+the outline. The floorplan stage still reports the core that the derivation below would give
+(``derived_core_size_um``) and the utilization at the frozen core, and the floorplan check fails
+on any other die or core. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Floorplan
 ---------

@@ -52,11 +52,13 @@ export SYNTH_KEEP_MODULES    = sru_sync sru_tap
 export SYNTH_SLVT_MAX_PCT    = 25
 
 # Floorplan
-# Utilization counts cells and macros over the core; the aspect ratio is
-# height over width.
+# The outline was frozen at RTL freeze (372912f), sized from that synthesis
+# at the starting utilization; utilization counts cells and macros over the
+# core, and the aspect ratio is height over width.
+export DIE_SIZE           = 463.212 94.230
+export CORE_SIZE          = 461.052 92.070
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 0.2
-export CORE_MARGIN        = 1.08
 export FP_WEST_WIDTH      = 40
 export FP_SLICES          = 8
 # Heights of the three logic bands, north, middle and south, as weights

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the starting utilization and aspect ratio
+# Take the outline frozen at RTL freeze
+# The derivation from the synthesized area is kept as a report only, so a
+# change of synthesis cannot move the outline.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -40,18 +42,24 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [dbu_to_um [$site getWidth]]
 set row_height [dbu_to_um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $::env(DIE_SIZE) die_width die_height
+lassign $::env(CORE_SIZE) core_width core_height
+set margin [expr {($die_width - $core_width) / 2}]
+if {abs(($die_height - $core_height) / 2 - $margin) > 1e-3} {
+  error "floorplan: core $::env(CORE_SIZE) is not centred in die $::env(DIE_SIZE)"
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(MAKE_TRACKS)
+
+# Report the core that the synthesized area would give
+set derived_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set derived_width [expr {sqrt($derived_area / $::env(CORE_ASPECT_RATIO))}]
+set derived_height [expr {round($derived_area / $derived_width / $row_height) * $row_height}]
+set derived_width [expr {round($derived_area / $derived_height / $site_width) * $site_width}]
+report_figure derived_core_size_um [format "%.3f x %.3f" $derived_width $derived_height]
+report_figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 report_figure cell_area_um2 [format %.1f $cell_area]
 report_figure macro_area_um2 [format %.1f $macro_area]

@@ -46,9 +46,19 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   puts "Floorplan: [file tail $::env(CHECK_DEF)]"
   read_def $::env(CHECK_DEF)
   set block [ord::get_db_block]
+  lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
   lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
   set core_width [expr {$core_x2 - $core_x1}]
   set core_height [expr {$core_y2 - $core_y1}]
+
+  # Compare with the outline frozen at RTL freeze
+  lassign $::env(DIE_SIZE) frozen_die_width frozen_die_height
+  lassign $::env(CORE_SIZE) frozen_core_width frozen_core_height
+  check {abs($die_x2 - $die_x1 - $frozen_die_width) < 1e-3 && abs($die_y2 - $die_y1 - $frozen_die_height) < 1e-3} \
+    [format "die %.3f x %.3f um against the frozen %s" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $::env(DIE_SIZE)]
+  check {abs($core_width - $frozen_core_width) < 1e-3 && abs($core_height - $frozen_core_height) < 1e-3} \
+    [format "core %.3f x %.3f um against the frozen %s" $core_width $core_height $::env(CORE_SIZE)]
+
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
