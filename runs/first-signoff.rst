@@ -33,5 +33,20 @@ Causes and fixes:
 - ir: the drop is worst over the degree banks in the centre of the memory row. The maps from
   this run are ``doc/figures/ir_vdd_before.png`` and ``ir_vss_before.png``; the hot-spot work is
   recorded separately.
-- drc: two markers in the 94 windows that the deck checked, both beside filler cells. Not yet
-  diagnosed.
+- drc: two markers in the 94 windows that the deck checked, both beside filler cells.
+  V0.M1.AUX.3 asks that each V0 be exactly as wide as the M1 over it, with M1 edges lying on the
+  via's own edges. At both places the cell's M1 crosses its V0 as a horizontal stub exactly as
+  tall as the via, and the detailed router, which then started at M1, had joined two V1 vias
+  over that stub with a vertical M1 jog 18 nm wide and 58 nm long. The merged M1 therefore ran
+  past the V0 on all four sides, with no edge on the via. Commit d0a230e starts detailed routing
+  and the ECO at M2. A run of the structure, crossings, drc and slack checks on the layout
+  routed that way checked the same 94 windows, found the router reaching both cells through a V1
+  away from the V0, and passed drc.
+
+  The deck checks only 94 of the die's 470 windows of 10 um, so the sign-off runs say nothing of
+  the rest. In the final layout the routed DEF holds no M1 wire or patch. The router's only M1
+  is the 18 by 22 nm bottom pad of the 216,143 V1 vias in signal nets, which could break the
+  rule only where a V1 sits straight on the V0 of such a stub. To cover the unchecked windows,
+  the rule was run alone in KLayout on the whole GDS of the final sign-off run, in flat 20 um
+  tiles. It found no marker among the 4.7 million V0 shapes, in 3 minutes on four threads, and
+  the same script found both markers in the first run's windows.
