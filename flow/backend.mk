@@ -16,12 +16,15 @@ export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 32
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_APPLY_NDR        = root_only
+export CTS_HOLD_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN    = 10
 
 # Routing
 # Capacity cuts by layer for global routing; M6 keeps most of its tracks for
-# the crossbar.
-export GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+# the crossbar. The detailed router routed every earlier layout clean with
+# up to 38 gcell edges over cuts of 0.3 on M2 and 0.2 on M4, so those two
+# are cut less, and global routing now stops on any overflow.
+export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export GRT_ITERATIONS      = 100
 export GRT_USAGE_LAYERS     = M2 M4 M6
 export GRT_M6_USAGE_MAX     = 85
@@ -52,13 +55,18 @@ export VIEW_CORNERS         = slow fast
 # The ECO extracts its own parasitics unless a folder of sign-off SPEF of this same
 # layout is named here.
 export SIGNOFF_PARASITICS  ?= none
+# The ECO repairs only failing ends, to these margins in ps. On the layout
+# of f8c5993 its timing read hold 0.6 ps better than the sign-off run and
+# setup 12 ps worse.
+export ECO_SETUP_MARGIN    = 5
+export ECO_HOLD_MARGIN     = 3
 export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
 PYTHON_EXE ?= python3
 
 BACKEND_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/backend.mk)
 SETTING_VALUES   = $(foreach v,$(FLOW_SETTINGS) $(BACKEND_SETTINGS),$(v)=$($(v)))
-STAGE_INPUTS    += flow/backend.tcl flow/backend.mk
+STAGE_INPUTS    += flow/backend.tcl flow/backend.mk flow/scan_reorder.tcl
 
 .PHONY: cts route final gds views eco clock-report
 

@@ -32,11 +32,11 @@ proc read_routed_stage {name} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Repair setup and hold at both corners and legalize the new cells
-proc repair_both_corners {} {
+# Repair setup and hold at both corners
+proc repair_both_corners {hold_margin} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Report setup and hold slack at each corner

@@ -104,6 +104,8 @@ export PDN_M8_WIDTH       = 2.0
 export PDN_M8_PITCH       = 6.0
 export PDN_M9_WIDTH       = 3.0
 export PDN_M9_PITCH       = 8.0
+# The degree banks' own M7 straps (1) or the core grid alone over them (0)
+export PDN_DEGREE_GRID    = 1
 export PDN_DEGREE_M7_WIDTH = 0.544
 export PDN_DEGREE_M7_PITCH = 5.4
 export PDN_M6_M7_CUT_PITCH = 0.078

@@ -321,6 +321,11 @@ foreach entry $macro_pins {
 }
 global_connect
 
+# Reorder the scan chains along the built trees
+# A link between flops on different leaves sees their skew and the derate of
+# both branches, and would take a hold buffer.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Give a clock with too few registers for a tree one buffer
 foreach port $::env(CTS_CLOCK_PORTS) {
   set net [[$block findBTerm $port] getNet]
@@ -347,7 +352,10 @@ estimate_parasitics -placement
 report_corner_figures cts_built
 
 # Repair timing at both corners and legalize
-repair_both_corners
+# Hold is repaired here only where it fails. The margin waits for the
+# repair on the global routes, whose parasitics move hold by several
+# picoseconds either way.
+repair_both_corners $::env(CTS_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -41,12 +41,18 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
 
-# Repair slew, setup and hold
+# Repair only what fails, up to the ECO's own margins
+# The margins cover the gap between this timing and the sign-off run's,
+# so ends that already pass are left as they are.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Legalize with the unchanged cells locked, so only new and resized ones move
 set locked {}

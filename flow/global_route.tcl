@@ -11,14 +11,14 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 set congestion_file $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_file
-global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) \
   -congestion_report_file $congestion_file -verbose
 
 # Repair timing on the global routes at both corners
 estimate_parasitics -global_routing
 report_corner_figures global_route_first
 global_route -start_incremental
-repair_both_corners
+repair_both_corners $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -115,8 +115,11 @@ foreach name $::env(GRT_USAGE_LAYERS) {
 }
 close $usage_report
 
-# Stop on the crossbar layer only; edges over the derated capacity are left
-# to the detailed router, whose violations fail the next stage.
+# Stop on any overflow and on the crossbar layer's use at the centre
+if {$overflow > 0} {
+  write_db $::env(RESULTS_DIR)/global_route_failed.odb
+  error "global_route: $overflow gcell edges over their derated capacity"
+}
 if {$failed} {
   write_db $::env(RESULTS_DIR)/global_route_failed.odb
   error "global_route: M6 usage at the centre over $::env(GRT_M6_USAGE_MAX)%"

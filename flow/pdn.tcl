@@ -38,24 +38,29 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
 # Reach the turned macros' M4 supply pins from the M6 straps
+set plain_macros [list $::env(FP_BANK_MACRO) $::env(FP_EDGE_MACRO)]
+if {!$::env(PDN_DEGREE_GRID)} {
+  lappend plain_macros $::env(FP_DEGREE_MACRO)
+}
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells [list $::env(FP_BANK_MACRO) $::env(FP_EDGE_MACRO)] \
-  -halo $::env(MACRO_PLACE_HALO) -grid_over_boundary
+  -cells $plain_macros -halo $::env(MACRO_PLACE_HALO) -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M6}
 
 # Give the degree banks their own M7 straps
 # A degree bank takes its whole current through the one or two M6 straps that
 # cross it, so M7 straps at half the core pitch over it shorten the M6 run from
 # each pin to an M7 via. They replace the core M7 straps over the bank.
-define_pdn_grid -name degree -macro -voltage_domains CORE \
-  -cells [list $::env(FP_DEGREE_MACRO)] \
-  -halo $::env(MACRO_PLACE_HALO) -grid_over_boundary
-set degree_pitch $::env(PDN_DEGREE_M7_PITCH)
-add_pdn_stripe -grid degree -layer M7 -width $::env(PDN_DEGREE_M7_WIDTH) -pitch $degree_pitch \
-  -spacing [expr {$degree_pitch / 2.0 - $::env(PDN_DEGREE_M7_WIDTH)}] -offset 0.6
-add_pdn_connect -grid degree -layers {M4 M6}
-add_pdn_connect -grid degree -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
-add_pdn_connect -grid degree -layers {M7 M8}
+if {$::env(PDN_DEGREE_GRID)} {
+  define_pdn_grid -name degree -macro -voltage_domains CORE \
+    -cells [list $::env(FP_DEGREE_MACRO)] \
+    -halo $::env(MACRO_PLACE_HALO) -grid_over_boundary
+  set degree_pitch $::env(PDN_DEGREE_M7_PITCH)
+  add_pdn_stripe -grid degree -layer M7 -width $::env(PDN_DEGREE_M7_WIDTH) -pitch $degree_pitch \
+    -spacing [expr {$degree_pitch / 2.0 - $::env(PDN_DEGREE_M7_WIDTH)}] -offset 0.6
+  add_pdn_connect -grid degree -layers {M4 M6}
+  add_pdn_connect -grid degree -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+  add_pdn_connect -grid degree -layers {M7 M8}
+}
 
 pdngen
 

@@ -88,3 +88,32 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --ground $(IR_RUN)/ir/VSS.voltage.csv $(CHECK_DIR)/ir_vss.png
 	convert $(CHECK_DIR)/ir_vdd.png -scale 300% doc/figures/ir_vdd_$(IR_MAP_NAME).png
 	convert $(CHECK_DIR)/ir_vss.png -scale 300% doc/figures/ir_vss_$(IR_MAP_NAME).png
+
+# Cells by kind after each stage
+BREAKDOWN_STAGES ?= detail_place cts global_route detail_route final eco
+.PHONY: cell-breakdown
+cell-breakdown: $(BUILD_DIR)/eco.odb
+	@printf "[breakdown] %-14s%10s%10s%10s%10s%10s%10s%10s%10s%10s%10s%10s%10s\n" stage synthesized tap tie clock scan_en port setup hold_scan hold_macro hold_func other fill \
+	  > $(REPORTS_DIR)/cell_breakdown.rpt
+	for stage in $(BREAKDOWN_STAGES); do \
+	  BREAKDOWN_STAGE=$$stage $(call pnr_command,scripts/cell_breakdown.tcl,$(LOG_DIR)/cell_breakdown_$$stage.log) > /dev/null \
+	    || { tail -20 $(LOG_DIR)/cell_breakdown_$$stage.log; exit 1; }; \
+	  grep -h "^\[breakdown\]" $(LOG_DIR)/cell_breakdown_$$stage.log >> $(REPORTS_DIR)/cell_breakdown.rpt; \
+	done
+	cat $(REPORTS_DIR)/cell_breakdown.rpt
+
+# Power and IR of a trial layout built in its own folder, such as one with
+# another power grid; IR_TRIAL names the folder
+IR_TRIAL ?= build/ir_trial
+.PHONY: ir-trial
+ir-trial:
+	$(PYTHON) scripts/trial_config.py signoff/sru.toml $(IR_TRIAL) > $(IR_TRIAL)/sru_trial.toml
+	signoff run $(IR_TRIAL)/sru_trial.toml --only power,ir --out build/signoff/$(notdir $(IR_TRIAL)) -j $(NUM_THREADS)
+
+# Placed cells and global-route overflow
+.PHONY: congestion-map
+congestion-map: $(BUILD_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD_DIR)/final.def --congestion $(REPORTS_DIR)/congestion.rpt \
+	  --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(MACRO_LEF_DIR)/*.lef' \
+	  --out $(CHECK_DIR)/congestion.png --scale 3
