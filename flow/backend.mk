@@ -26,6 +26,9 @@ export HOLD_SLACK_MARGIN    = 10
 # are cut less, and global routing now stops on any overflow.
 export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export GRT_ITERATIONS      = 100
+# Edges over the derated capacity that the stage accepts: none for the
+# design, more only for trial layouts that are not routed in detail
+export GRT_OVERFLOW_MAX    = 0
 export GRT_USAGE_LAYERS     = M2 M4 M6
 export GRT_M6_USAGE_MAX     = 85
 export DRT_END_ITERATION    = 64

@@ -116,7 +116,7 @@ foreach name $::env(GRT_USAGE_LAYERS) {
 close $usage_report
 
 # Stop on any overflow and on the crossbar layer's use at the centre
-if {$overflow > 0} {
+if {$overflow > $::env(GRT_OVERFLOW_MAX)} {
   write_db $::env(RESULTS_DIR)/global_route_failed.odb
   error "global_route: $overflow gcell edges over their derated capacity"
 }
