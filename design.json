@@ -84,14 +84,14 @@
     "plusargs": [
       "+test=throughput",
       "+test=power_virus",
-      "+test=mbist",
+      "+test=mbist +stuck_macro=u_staging_ram,u_csr_ram +stuck_bit=30 +stuck_from_ns=35000",
       "+test=tap",
       "+test=apb",
       "+test=resets",
       "+test=limits",
       "+test=hazards",
       "+test=backpressure",
-      "+test=bist_abort",
+      "+test=bist_abort +stuck_macro=u_hash_ram,u_degree_ram +stuck_bit=60",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

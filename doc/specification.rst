@@ -41,7 +41,8 @@ Limits
 ~~~~~~
 
 Once the node limit has been numbered, the allocator numbers no more. A miss found then is
-answered over limit, is not written, and retires from its lane, and its edge is written to
+answered over limit and retires from its lane. Its key is not stored, but its slot is written
+again as empty, which takes the bank port for one cycle like an insert. Its edge is written to
 staging with its valid bit clear and is not counted. Scatter skips such entries, so the CSR
 contains exactly the kept edges even where staging still holds an edge of an earlier chunk at
 the same index. Edges at or above the edge limit are consumed without lookup until the chunk's
@@ -190,6 +191,28 @@ treats like a lost arbitration. Each bank broadcasts its granted lane at stage 4
 request is ready again three cycles after issue. A replayed same-key loser then finds the
 winner's entry written, or pending, and hits.
 
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank arbiter grants one request a cycle, round robin over the eight lanes. A pointer names
+the lane with the highest priority, and a reset puts it at lane 0. Among the lanes that ask for
+the bank in one cycle, the first at or above the pointer wins, counting upward and wrapping from
+lane 7 to lane 0. After a grant the pointer moves to the lane above the winner, so the winner has
+the lowest priority in the next contest. A cycle in which the bank grants nothing, because its
+port is taken by an insert write or a sweep or it has no credit, leaves the pointer where it is.
+
+Because inserts are numbered in the order of their compares, this order also fixes which new ID
+of a bank gets the lower local ID. The interface leaves the numbering free, so only directed
+tests that start from a known pointer rely on it.
+
+Round robin bounds the wait only for lanes that keep asking. A lane that asks in every cycle in
+which the bank grants is served within eight grants, and k lanes that ask together and retry
+together, with no other lane asking in between, are all served within k grants. A refused
+lookup asks again three cycles later, however, and other lanes' requests in between move the
+pointer as well, so no fixed bound on its retries holds in general. Every lookup is still
+served, because a lane holds at most ``REPLAY_DEPTH`` lookups and a chunk is finite. A fixed
+priority would let a low lane win every contest that it enters.
+
 Replay queue depth
 ~~~~~~~~~~~~~~~~~~
 
@@ -313,6 +336,25 @@ Both forward from the write to a read of the same counter, and every counter wri
 ``wmask_in`` to its own 16-bit field, so that an update never writes back a stale neighbour in
 the same word. The CSR memory is a second ``fakeram7_2048x39``.
 
+Reassembly picker
+~~~~~~~~~~~~~~~~~
+
+The reassembly buffer writes one edge a cycle, picked among the beat slots that hold an edge with
+both results in. The picker stays on the slot that it picked last while that slot has such an
+edge, and otherwise moves to the next slot above it that has one, wrapping from slot 31 to
+slot 0. Within a slot the edges go in edge order. After a reset the search starts at slot 0.
+Each slot is visited at most once before the picker comes round to a given slot again, and a slot
+holds four edges at most, so at most 127 other edges are written ahead of an edge whose results
+are both in (four from each of the 31 other slots and three from its own).
+
+Beats take the slots in turn, so when every edge in the window has both results the picker
+frees the slots in the order that the beats took them. A run of four-edge beats whose IDs all hit,
+with every lane asking a bank of its own, resolves IDs faster than the staging memory takes
+edges. The window then fills, and from then on each slot that the picker frees admits the next
+beat, so the input takes exactly one beat every four cycles. A fixed priority would return to the
+low slots whenever they hold a ready edge, and the beats that wait for the high slots would be
+held back.
+
 Clocks, resets and test
 -----------------------
 
@@ -352,6 +394,15 @@ between ``tck`` and ``clk`` through synchronized handshakes. A run starts only w
 idle, and the sweeps of both tables follow every run, aborted ones too. The collar select is
 driven by one kit buffer, whose output is held at 0 by case analysis in ``func`` and at 1 in
 ``mbist``.
+
+To see a failing macro in simulation, the macro models can hold one data bit at 0 on every read.
+``+stuck_macro`` gives a comma-separated list of instance name fragments (``u_csr_ram``, for
+example), ``+stuck_bit`` the bit, and ``+stuck_from_ns`` the time from which the bit sticks (0 if
+it is not given). Without ``+stuck_macro`` the models are unchanged. The bits chosen in the
+testbench are ones that the function always writes as 0, so the chunks in the same run are not
+affected. The ``mbist`` run passes BIST first and then runs it again with the staging and CSR
+memories failing, and the ``bist_abort`` run has the hash and degree banks failing from the
+start, so that every fail flag is seen both set and clear.
 
 Scan
 ~~~~
@@ -502,14 +553,54 @@ that keeps this phase in all sixteen copies.
 Power virus
 ~~~~~~~~~~~
 
-The power-virus workload is the lookup phase with every lane sending fresh IDs and every bank
-busy in every cycle. A chunk can number at most 1,536 IDs, so the testbench fills the table to
-the node limit and then sends fresh IDs that probe through occupied slots and end over limit.
-Each lane's IDs start in its own bank and step by one bank a probe, so the eight lanes stay in
-step and never meet in a bank, and each ID ends on a free slot of one bank in turn. The run
-prints the window in which all eight banks read or write in every cycle, which sign-off uses for
-power. An over-limit miss rewrites its empty slot as empty, which takes the port for one cycle
-like an insert. The SRAM models carry no power, so the macros add 4 mW for each
+The power-virus workload is the lookup phase with every lane inserting fresh IDs and every bank
+busy in every cycle. The testbench's ``power_virus`` run builds it in one chunk of 1,536 new
+IDs. The first 80 beats put their keys on their home slots. Every later ID reads seven slots
+that hold other keys, then the free slot behind them, and is inserted there, so it takes eight
+reads and one write of a bank port. Its key is random apart from its home slot and step, which
+are chosen for that probe sequence. All IDs of a beat share the step modulo 8, and lane ``k``
+starts one bank after lane ``k-1``, so the eight lanes read eight different banks in every cycle
+for as long as they stay in step. A slot counts as taken only when its key came eight or more
+beats earlier, because a lane holds at most eight IDs and the key's write has then landed.
+
+The testbench sends these beats one every nine cycles, which matches the 72 port cycles that
+the eight IDs of a beat need from eight banks. The pacing keeps the lanes in step. With reads
+in every cycle a bank has two of its four collector credits out, and an insert holds one more
+until its pair has left on ``m_node``. That takes six cycles for banks 0 to 3 and seven for
+banks 4 to 7, because when all banks insert together their pairs leave in the second beat. When
+two inserts of one bank fall within that time, the bank runs out of credits for a cycle. Unpaced, the inserts bunch, the lanes of banks that get
+their credits back first run ahead, and the lanes then meet in the banks, which leaves about 30%
+of the bank cycles idle. Paced, all eight banks idle together in about one cycle of 120.
+
+The first fresh beat waits until the fill has left on the node map, so that the lanes start
+empty, and ``m_node_tready`` and ``m_csr_tready`` are held high. The window opens at the first
+status snapshot taken after ten fresh beats and closes at the last snapshot taken before the
+last beat is accepted. ``PERF_CYCLES`` gives the cycle of each snapshot. Sign-off takes the
+power from this window. The run fails when the window holds no insert, or when the idle bank
+cycles summed over the eight banks exceed 10% of its cycles. ``PERF_BANK_BUSY`` sums the banks,
+so this bound also holds for each bank alone.
+
+.. list-table:: Power-virus window, seed 1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Printed as
+     - Value
+   * - Window
+     - ``virus_start_ns``, ``virus_end_ns``
+     - 1,738.5 to 2,458.5 ns
+   * - Length
+     - ``virus_cycles``
+     - 720 cycles
+   * - Node map pairs sent in the window
+     - ``virus_inserts``
+     - 640
+   * - Busy share of the bank cycles
+     - ``virus_bank_busy_share``
+     - 0.992
+
+The SRAM models carry no power, so the macros add 4 mW for each
 ``fakeram_256x64``, 6 mW for each ``fakeram7_2048x39`` and 3 mW for each
 ``fakeregfile_128x64`` at full rate, and every power and IR figure is an estimate.
 

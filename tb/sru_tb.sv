@@ -39,12 +39,22 @@ module sru_tb;
   localparam int READY_MIN_CYCLES = 256;
   localparam int READY_MAX_CYCLES = 280;
 
-  // Reads of each fresh ID in the power-virus window; twelve make the window about 3.5 us
-  localparam int VIRUS_PROBES = 12;
+  // Power-virus chunk: beats on home slots, then fresh IDs of eight reads and an insert each,
+  // one beat every nine cycles
+  localparam int VIRUS_FILL_BEATS = 80;
+  localparam int VIRUS_PROBES = 8;
+  localparam int VIRUS_PERIOD = 9;
 
-  // Power-virus beats of fresh IDs, and those left out of the window at each end
-  localparam int VIRUS_BEATS = (MAX_EDGES - MAX_NODES / 2) / 4;
-  localparam int VIRUS_MARGIN_BEATS = 24;
+  // Fresh beats before the power-virus window opens
+  localparam int VIRUS_LEAD_BEATS = 10;
+
+  // A lane holds at most eight IDs, so the keys of a beat eight beats back have been written
+  localparam int VIRUS_SETTLED_BEATS = 8;
+
+  // Idle bank cycles allowed in the window, summed over the eight banks, in percent of its
+  // cycles. In step, all banks idle together in about one cycle of 120 (6.7% summed), where
+  // two inserts of one bank fall within the time that an insert holds its collector credit.
+  localparam int VIRUS_IDLE_PERCENT = 10;
 
   // Clocks and resets
   logic clk;
@@ -199,6 +209,7 @@ module sru_tb;
   sru_node_record node_current;
   sru_csr_record csr_current;
   sru_chunk last_checked;
+  sru_node_record last_node_map;
   int accepted_chunks;
   int node_chunks_completed;
   int chunks_checked;
@@ -235,6 +246,10 @@ module sru_tb;
   bit apb_lock;
   longint perf_ids_expected;
   longint last_node_status_cycle;
+
+  // Macro models with a stuck data bit, by BIST fail flag, and when the bit sticks
+  logic [13:0] stuck_flags;
+  int stuck_from_ns;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -370,6 +385,7 @@ module sru_tb;
       message = chunk.check(node_map, csr);
       chunks_checked++;
       last_checked = chunk;
+      last_node_map = node_map;
       perf_ids_expected += 2 * chunk.expected_edges;
       if (message != "") begin
         fail($sformatf("chunk %s: %s", chunk.name, message));
@@ -1034,47 +1050,96 @@ module sru_tb;
   // ------------------------------------------------------------------
   // Power virus
 
+  // Probe sequences of one power-virus beat, all with this step modulo 8. Each runs through
+  // settled keys and ends on a slot that no key has taken, which is then reserved.
+  function automatic bit plan_virus_beat(input int beat, input int residue,
+                                         ref int filled_beat [SLOTS],
+                                         ref logic [10:0] homes [8], ref logic [10:0] steps [8]);
+    logic [10:0] last_slots [8];
+    logic [10:0] slot;
+    int age;
+    bit found;
+    for (int lane = 0; lane < 8; lane++) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 200000 && !found; attempt++) begin
+        homes[lane] = 11'(rand_below(256) * 8 + (lane + beat) % 8);
+        steps[lane] = 11'(rand_below(256) * 8 + residue);
+        found = 1'b1;
+        for (int probe = 0; probe < VIRUS_PROBES - 1; probe++) begin
+          slot = homes[lane] + 11'(probe) * steps[lane];
+          age = beat - filled_beat[slot];
+          if (filled_beat[slot] < 0 || age < VIRUS_SETTLED_BEATS)
+            found = 1'b0;
+        end
+        last_slots[lane] = homes[lane] + 11'(VIRUS_PROBES - 1) * steps[lane];
+        if (filled_beat[last_slots[lane]] >= 0)
+          found = 1'b0;
+      end
+
+      // Give back the slots of this beat if a lane has no sequence
+      if (!found) begin
+        for (int other = 0; other < lane; other++)
+          filled_beat[last_slots[other]] = -1;
+        return 1'b0;
+      end
+      filled_beat[last_slots[lane]] = beat;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic test_power_virus();
     sru_chunk chunk;
-    sru_table_model table_model;
     bit taken [logic [31:0]];
+    int filled_beat [SLOTS];
     int free_rows [8][$];
+    int pairs_at [longint];
     logic [31:0] src [4];
     logic [31:0] dst [4];
     logic [31:0] ids [8];
+    logic [10:0] homes [8];
+    logic [10:0] steps [8];
     logic [10:0] home;
-    logic [10:0] step;
-    logic [10:0] slot;
     logic [31:0] key;
+    logic [31:0] busy;
+    logic [31:0] cycles;
     logic [31:0] busy_start;
-    logic [31:0] cycles_start;
     logic [31:0] busy_end;
-    logic [31:0] cycles_end;
     logic [31:0] busy_total;
     logic [31:0] cycles_total;
     logic [31:0] arbitration;
     logic [31:0] collisions;
     logic [31:0] credits;
-    real start_ns;
-    real end_ns;
+    longint lead_cycle;
+    longint snapshot_cycle;
+    longint start_cycle;
+    longint end_cycle;
+    longint reference_cycle;
+    realtime reference_ns;
+    int window_cycles;
+    int inserted;
+    int idle;
     int bank;
     int pick;
     int row;
-    int waited;
-    int last_bank;
-    logic [10:0] last_slot;
-    bit found;
-    note($sformatf("power virus: 1536 inserts on their home slots, then fresh IDs of %0d reads each",
-                   VIRUS_PROBES));
-    table_model = new();
-    table_model.clear();
+    int first_residue;
+    int checked_before;
+    bit planned;
+    bit pacing;
+    note($sformatf("power virus: %0d beats on home slots, then fresh IDs of %0d reads and an insert, one beat every %0d cycles",
+                   VIRUS_FILL_BEATS, VIRUS_PROBES, VIRUS_PERIOD));
+    node_ready_percent = 100;
+    csr_ready_percent = 100;
+    csr_stall_columns = 1'b0;
+    edge_gap_percent = 0;
+    foreach (filled_beat[s])
+      filled_beat[s] = -1;
     for (int b = 0; b < 8; b++)
       for (int r = 0; r < 256; r++)
         free_rows[b].push_back(r);
     chunk = new_chunk("power_virus");
 
-    // Fill three quarters of the table, each key on its own home slot
-    for (int beat = 0; beat < MAX_NODES / 8; beat++) begin
+    // Fill part of the table, each key on its own home slot
+    for (int beat = 0; beat < VIRUS_FILL_BEATS; beat++) begin
       for (int lane = 0; lane < 8; lane++) begin
         bank = (lane + beat) % 8;
         pick = rand_below(free_rows[bank].size());
@@ -1085,7 +1150,7 @@ module sru_tb;
           key = key_with(home, 11'(2 * rand_below(1024) + 1));
         while (taken.exists(key));
         taken[key] = 1'b1;
-        table_model.occupied[home] = 1'b1;
+        filled_beat[home] = beat;
         ids[lane] = key;
       end
       for (int e = 0; e < 4; e++) begin
@@ -1095,35 +1160,27 @@ module sru_tb;
       chunk.add_beat(4'hF, src, dst, 1'b0, 0);
     end
 
-    // Fresh IDs past the node limit. Lane k starts in bank k with a step of 1 mod 8, so the
-    // lanes stay in step and read eight different banks in every cycle. When two IDs of one
-    // lane end on the same free slot a few cycles apart, the later one finds the slot taken
-    // and probes on, which puts its lane out of step. Each lane therefore ends its IDs on the
-    // free slots of one bank in turn.
-    for (int beat = 0; beat < VIRUS_BEATS; beat++) begin
+    // Fresh IDs up to the node limit. Lane k starts one bank after lane k-1 and all IDs of a
+    // beat share the step modulo 8, so the eight lanes read eight different banks in every
+    // cycle as long as they stay in step. The first fresh beat waits until the fill has left
+    // on the node map, so that the lanes start empty.
+    for (int beat = VIRUS_FILL_BEATS; beat < MAX_NODES / 8; beat++) begin
+      planned = 1'b0;
+      first_residue = rand_below(4);
+      for (int choice = 0; choice < 4 && !planned; choice++)
+        planned = plan_virus_beat(beat, 2 * ((first_residue + choice) % 4) + 1, filled_beat,
+                                  homes, steps);
+      if (!planned) begin
+        fail($sformatf("power virus: no probe sequences for beat %0d", beat));
+        return;
+      end
       for (int lane = 0; lane < 8; lane++) begin
-        last_bank = (lane + VIRUS_PROBES - 1) % 8;
-        last_slot = 11'(free_rows[last_bank][beat % free_rows[last_bank].size()] * 8 + last_bank);
-        found = 1'b0;
-        for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
-          step = 11'(rand_below(256) * 8 + 1);
-          home = last_slot - 11'(VIRUS_PROBES - 1) * step;
-          found = 1'b1;
-          slot = home;
-          for (int probe = 0; probe < VIRUS_PROBES - 1; probe++) begin
-            if (!table_model.occupied[slot])
-              found = 1'b0;
-            slot = slot + step;
-          end
-        end
-        if (!found)
-          fail("power virus: no probe sequence of the planned length found");
         do
-          key = key_with(home, step);
+          key = key_with(homes[lane], steps[lane]);
         while (taken.exists(key));
-        if (hash_home(key) !== home || hash_step(key) !== step)
+        if (hash_home(key) !== homes[lane] || hash_step(key) !== steps[lane])
           fail($sformatf("power virus: key %h hashes to %h step %h, planned %h step %h", key,
-                         hash_home(key), hash_step(key), home, step));
+                         hash_home(key), hash_step(key), homes[lane], steps[lane]));
         taken[key] = 1'b1;
         ids[lane] = key;
       end
@@ -1131,44 +1188,95 @@ module sru_tb;
         src[e] = ids[2*e];
         dst[e] = ids[2*e+1];
       end
-      chunk.add_beat(4'hF, src, dst, beat == VIRUS_BEATS - 1,
-                     beat == 0 ? MAX_NODES : 0);
+      chunk.add_beat(4'hF, src, dst, beat == MAX_NODES / 8 - 1,
+                     beat == VIRUS_FILL_BEATS ? 8 * VIRUS_FILL_BEATS : 0);
     end
     clear_perf();
+    checked_before = chunks_checked;
     send_chunk(chunk);
 
-    // Open the window once the fresh IDs have kept every lane full for a while. The status
-    // snapshot can be 16 pclk cycles old, which the margin covers.
-    waited = 0;
-    while (!(drive_chunk == chunk && drive_beat >= MAX_NODES / 8 + VIRUS_MARGIN_BEATS) &&
-           waited < 40000) begin
-      @(posedge clk);
-      waited++;
-    end
-    start_ns = $realtime;
-    read_busy_snapshot(busy_start, cycles_start);
+    // Pace the fresh beats and count the node map pairs out by each cycle. Unpaced, inserts
+    // bunch, a bank runs out of collector credits, and since banks 4 to 7 get theirs back a
+    // cycle after banks 0 to 3 the lanes fall out of step and meet in the banks.
+    @(negedge clk);
+    reference_cycle = cycle;
+    reference_ns = $realtime - period_ns / 2.0;
+    lead_cycle = 0;
+    pacing = 1'b1;
+    fork
+      begin
+        int since;
+        since = VIRUS_PERIOD;
+        while (pacing) begin
+          pairs_at[cycle] = node_current.global_id.size();
+          since++;
+          if (drive_chunk != chunk || drive_beat < VIRUS_FILL_BEATS) begin
+            drive_pause = 1'b0;
+          end else if (s_edge_tvalid === 1'b1 || since < VIRUS_PERIOD) begin
+            drive_pause = 1'b1;
+          end else begin
+            drive_pause = 1'b0;
+            since = 0;
+          end
+          if (lead_cycle == 0 && drive_chunk == chunk &&
+              drive_beat >= VIRUS_FILL_BEATS + VIRUS_LEAD_BEATS)
+            lead_cycle = cycle;
+          @(negedge clk);
+        end
+        drive_pause = 1'b0;
+      end
+    join_none
 
-    // Close it while the last beats still wait at the input
-    waited = 0;
-    while (!(drive_chunk == chunk &&
-             drive_beat >= MAX_NODES / 8 + VIRUS_BEATS - VIRUS_MARGIN_BEATS) && waited < 40000) begin
-      @(posedge clk);
-      waited++;
+    // Read the counters until a snapshot falls after the last beat. PERF_CYCLES counts from
+    // the first beat, so it gives the cycle in which its snapshot was taken. The window runs
+    // from the first snapshot after the lead beats to the last one before the last beat.
+    start_cycle = 0;
+    end_cycle = 0;
+    for (int reads = 0; reads < 400; reads++) begin
+      read_busy_snapshot(busy, cycles);
+      if (chunk.first_beat_cycle == 0)
+        continue;
+      snapshot_cycle = chunk.first_beat_cycle + longint'(cycles);
+      if (chunk.last_beat_cycle != 0 && snapshot_cycle > chunk.last_beat_cycle)
+        break;
+      if (start_cycle == 0 && lead_cycle != 0 && snapshot_cycle >= lead_cycle) begin
+        start_cycle = snapshot_cycle;
+        busy_start = busy;
+      end else if (start_cycle != 0) begin
+        end_cycle = snapshot_cycle;
+        busy_end = busy;
+      end
     end
-    end_ns = $realtime;
-    read_busy_snapshot(busy_end, cycles_end);
-    if (node_chunks_completed != 0)
-      fail("power virus: lookup ended inside the window");
-    $display("FIGURE virus_start_ns %0.1f", start_ns);
-    $display("FIGURE virus_end_ns %0.1f", end_ns);
-    if (cycles_end > cycles_start)
-      $display("FIGURE virus_bank_busy_share %0.3f",
-               real'(busy_end - busy_start) / (8.0 * real'(cycles_end - cycles_start)));
-    else
-      fail("power virus: PERF_CYCLES did not advance in the window");
-    if (end_ns - start_ns < 2000.0)
-      fail($sformatf("power virus window %0.1f ns, shorter than 2 us", end_ns - start_ns));
+    pacing = 1'b0;
+    if (end_cycle <= start_cycle) begin
+      fail("power virus: no window between the lead beats and the last beat");
+      return;
+    end
+
+    // Report the window
+    window_cycles = int'(end_cycle - start_cycle);
+    inserted = pairs_at[end_cycle] - pairs_at[start_cycle];
+    idle = 8 * window_cycles - int'(busy_end - busy_start);
+    $display("FIGURE virus_start_ns %0.1f",
+             reference_ns + real'(start_cycle - reference_cycle) * period_ns);
+    $display("FIGURE virus_end_ns %0.1f",
+             reference_ns + real'(end_cycle - reference_cycle) * period_ns);
+    $display("FIGURE virus_cycles %0d", window_cycles);
+    $display("FIGURE virus_inserts %0d", inserted);
+    $display("FIGURE virus_bank_busy_share %0.4f",
+             real'(busy_end - busy_start) / (8.0 * real'(window_cycles)));
+    if (inserted <= 0)
+      fail("power virus: no ID inserted in the window");
+
+    // PERF_BANK_BUSY sums the eight banks, so the bound on the sum also bounds any one bank
+    if (100 * idle > VIRUS_IDLE_PERCENT * window_cycles)
+      fail($sformatf("power virus: %0d idle bank cycles in a window of %0d cycles, above %0d%%",
+                     idle, window_cycles, VIRUS_IDLE_PERCENT));
+
+    // Check the chunk and report the counters of the whole lookup
     wait_checked(40000, "power virus");
+    if (chunks_checked == checked_before)
+      fail("power virus: chunk was never checked");
     wait_pclk(40);
     apb_read(ADDR_PERF_BANK_BUSY, busy_total);
     apb_read(ADDR_PERF_CYCLES, cycles_total);
@@ -1214,30 +1322,61 @@ module sru_tb;
     end
   endtask
 
-  task automatic check_bist_pass(input logic [17:0] status, input string what);
-    if (status[1] !== 1'b1 || status[2] !== 1'b1 || status[3] !== 1'b0 || status[17:4] !== 14'h0)
-      fail($sformatf("%s: BIST status busy %b done %b pass %b aborted %b fail %b", what, status[0],
-                     status[1], status[2], status[3], status[17:4]));
-    else
+  // Instance of the macro behind each fail flag, below dut
+  function automatic string bist_macro(int flag);
+    if (flag < 8)
+      return $sformatf("u_lookup.u_banks.bank[%0d].u_bank.u_hash_ram.u_ram", flag);
+    if (flag == 8)
+      return "u_backend.u_staging_ram.u_ram";
+    if (flag == 9)
+      return "u_backend.u_csr_ram.u_ram";
+    return $sformatf("u_backend.u_degree.bank[%0d].u_degree_ram.u_ram", flag - 10);
+  endfunction
+
+  // Fail flags of a run between these times: the stuck bits count once they are on
+  function automatic logic [13:0] expected_failures(realtime started, realtime ended, string what);
+    if (stuck_flags == '0 || real'(stuck_from_ns) <= started)
+      return stuck_flags;
+    if (real'(stuck_from_ns) >= ended)
+      return '0;
+    fail($sformatf("%s: the stuck bits came on at %0d ns, inside the run", what, stuck_from_ns));
+    return stuck_flags;
+  endfunction
+
+  // Compare every status bit of a finished run
+  task automatic check_bist(input logic [17:0] status, input logic [13:0] failing, input string what);
+    logic [17:0] expected;
+    expected = {failing, 1'b0, failing == '0, 1'b1, 1'b0};
+    if (status !== expected)
+      fail($sformatf("%s: BIST status busy %b done %b pass %b aborted %b fail %b, expected fail %b",
+                     what, status[0], status[1], status[2], status[3], status[17:4], failing));
+    else if (failing == '0)
       note($sformatf("%s: BIST passed on all 14 macros", what));
+    else
+      note($sformatf("%s: BIST failed on the %0d macros with a stuck bit (flags %b) and passed on the others",
+                     what, $countones(failing), failing));
   endtask
 
   task automatic test_mbist();
     logic [17:0] status;
     logic [63:0] captured;
+    logic [13:0] failing;
     longint last_busy;
+    realtime started;
     sru_chunk chunk;
     note("mbist: March C- on all macros through the TAP");
     mbist_status(status);
     if (status !== 18'h0)
       fail($sformatf("BIST status before any run %h", status));
+    started = $realtime;
     mbist_request(1'b1);
     tap_instruction(IR_MBIST_CTRL);
     tap_data(64'h1, 1, captured);
     if (captured[0] !== 1'b1)
       fail("MBIST_CTRL does not capture the run request");
     run_bist_to_end(400, status, last_busy);
-    check_bist_pass(status, "mbist");
+    failing = expected_failures(started, $realtime, "mbist");
+    check_bist(status, failing, "mbist");
 
     // Function returns while the request is still high
     chunk = random_chunk("after_bist", 300, 400);
@@ -1246,9 +1385,22 @@ module sru_tb;
     // Status holds after the request falls
     mbist_request(1'b0);
     mbist_status(status);
-    check_bist_pass(status, "mbist after the request fell");
+    check_bist(status, failing, "mbist after the request fell");
     chunk = random_chunk("after_bist_request_low", 200, 250);
     run_chunk(chunk, 20000);
+
+    // Run again once the stuck bits are on; only the macros that have one may fail
+    if (stuck_flags != '0 && failing == '0) begin
+      if ($realtime < real'(stuck_from_ns))
+        #(real'(stuck_from_ns) - $realtime);
+      note("mbist: March C- again with stuck bits in some macros");
+      started = $realtime;
+      mbist_request(1'b1);
+      run_bist_to_end(400, status, last_busy);
+      check_bist(status, expected_failures(started, $realtime, "mbist with stuck bits"),
+                 "mbist with stuck bits");
+      mbist_request(1'b0);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1933,6 +2085,106 @@ module sru_tb;
     return 32'h0;
   endfunction
 
+  // Four new keys of bank 1 from lanes 2 and 3, while the bank's pointer is still at lane 0 from
+  // the start-up reset. Edge 1 of the first beat holds keys a and b, of the second beat c and d.
+  // The beats are taken in consecutive cycles, so both lanes ask at t and t+1. Lane 2 wins at t
+  // with a, and lane 3 at t+1 with d, since the pointer has moved past lane 2. The inserts take
+  // the port at t+2 and t+3. Key c, refused at t+1, asks again at t+4 and wins. Key b, refused
+  // at t, meets the writes at t+3 and t+6 and wins at t+9. Inserts are numbered in the order of
+  // their compares, so a, d, c and b get 0 to 3. With a fixed priority lane 2 would win at t+1
+  // and c would get 1.
+  task automatic hazard_bank_order();
+    sru_chunk chunk;
+    logic [31:0] keys [4];
+    logic [31:0] src [4];
+    logic [31:0] dst [4];
+    logic [7:0] row;
+    int expected [4];
+    int local_id;
+    string names;
+    note("hazards: two lanes meet in bank 1 on two beats in a row");
+    names = "abcd";
+    row = 8'(rand32());
+    for (int k = 0; k < 4; k++)
+      keys[k] = key_with({row + 8'(64 * k), 3'd1}, 11'(rand32()) | 11'd1);
+    chunk = new_chunk("bank_order");
+    src = '{32'h0, keys[0], 32'h0, 32'h0};
+    dst = '{32'h0, keys[1], 32'h0, 32'h0};
+    chunk.add_beat(4'b0010, src, dst, 1'b0, 0);
+    src = '{32'h0, keys[2], 32'h0, 32'h0};
+    dst = '{32'h0, keys[3], 32'h0, 32'h0};
+    chunk.add_beat(4'b0010, src, dst, 1'b1, 0);
+    run_chunk(chunk, 20000);
+    if (last_checked != chunk)
+      return;
+    if (chunk.last_beat_cycle != chunk.first_beat_cycle + 1) begin
+      fail($sformatf("bank_order: beats taken %0d cycles apart, the case needs consecutive cycles",
+                     chunk.last_beat_cycle - chunk.first_beat_cycle));
+      return;
+    end
+    expected = '{0, 3, 2, 1};
+    foreach (last_node_map.global_id[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (last_node_map.global_id[i] == keys[k]) begin
+          local_id = last_node_map.local_id[i];
+          if (local_id != expected[k])
+            fail($sformatf("bank_order: key %s (%h) has local ID %0d, round robin gives %0d",
+                           names.substr(k, k), keys[k], local_id, expected[k]));
+        end
+      end
+    end
+  endtask
+
+  // Four-edge beats of hits only, each lane on a bank of its own so that no lookup is refused. The
+  // staging memory takes one edge a cycle, so the window fills, and round robin then frees the
+  // slots in the order the beats took them. Each freed slot lets the next beat in, so once the
+  // window is full the input takes one beat every four cycles.
+  task automatic hazard_window_order();
+    localparam int HIT_BEATS = 96;
+    localparam int STEADY_FROM = 48;
+    sru_chunk chunk;
+    logic [31:0] keys [8][2];
+    logic [7:0] row;
+    longint accepted [$];
+    longint now;
+    int uneven;
+    note("hazards: beats of hits only, with the window full");
+    row = 8'(rand32());
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 2; k++)
+        keys[lane][k] = key_with({row + 8'(128 * k), 3'(lane)}, 11'(rand32()) | 11'd1);
+    chunk = new_chunk("window_order");
+    for (int beat = 0; beat < HIT_BEATS + 2; beat++)
+      for (int e = 0; e < 4; e++)
+        chunk.add_edge(keys[2*e][beat < 2 ? beat : rand_below(2)],
+                       keys[2*e+1][beat < 2 ? beat : rand_below(2)]);
+    chunk.close(1'b0);
+    send_chunk(chunk);
+    now = 0;
+    while (accepted.size() < chunk.beat_data.size() && now < 20000) begin
+      @(posedge clk);
+      now++;
+      if (s_edge_tvalid === 1'b1 && s_edge_tready === 1'b1)
+        accepted.push_back(now);
+    end
+    wait_checked(20000, chunk.name);
+    if (accepted.size() != chunk.beat_data.size()) begin
+      fail($sformatf("window_order: %0d of %0d beats taken", accepted.size(), chunk.beat_data.size()));
+      return;
+    end
+    uneven = 0;
+    for (int beat = STEADY_FROM; beat < accepted.size(); beat++) begin
+      if (accepted[beat] - accepted[beat-1] != 4) begin
+        fail($sformatf("window_order: beat %0d taken %0d cycles after the one before, expected 4",
+                       beat, accepted[beat] - accepted[beat-1]));
+        uneven++;
+      end
+    end
+    if (uneven == 0)
+      note($sformatf("window_order: beats %0d to %0d taken every 4 cycles", STEADY_FROM,
+                     accepted.size() - 1));
+  endtask
+
   task automatic test_hazards();
     sru_chunk chunk;
     logic [31:0] ids [$];
@@ -1944,6 +2196,9 @@ module sru_tb;
     logic [31:0] bank_ids [$];
     int patterns [4][4];
     logic [10:0] home;
+
+    hazard_bank_order();
+    hazard_window_order();
 
     note("hazards: one new key in every lane of a beat and across beats");
     fresh_ids(40, ids);
@@ -2130,15 +2385,18 @@ module sru_tb;
     logic [31:0] ids [$];
     logic [17:0] status;
     longint last_busy;
+    realtime started;
     note("bist_abort: BIST requested while a chunk is in lookup");
     chunk = random_chunk("lookup_at_bist", MAX_EDGES, MAX_NODES);
     behind = random_chunk("behind_bist", 200, 300);
     send_chunk(chunk);
     wait_pairs(500, 20000, "lookup_at_bist");
+    started = $realtime;
     mbist_request(1'b1);
     send_chunk(behind);
     run_bist_to_end(400, status, last_busy);
-    check_bist_pass(status, "BIST behind a chunk");
+    check_bist(status, expected_failures(started, $realtime, "BIST behind a chunk"),
+               "BIST behind a chunk");
     wait_checked(40000, "behind_bist");
     if (behind.first_beat_cycle != 0 && behind.first_beat_cycle < last_busy)
       fail($sformatf("chunk behind_bist started at cycle %0d while BIST was busy (cycle %0d)",
@@ -2339,6 +2597,15 @@ module sru_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    stuck_flags = '0;
+    if ($value$plusargs("stuck_macro=%s", text)) begin
+      for (int flag = 0; flag < 14; flag++)
+        stuck_flags[flag] = name_listed(text, bist_macro(flag));
+      if (stuck_flags == '0)
+        fail($sformatf("+stuck_macro=%s names no macro", text));
+    end
+    if (!$value$plusargs("stuck_from_ns=%d", stuck_from_ns))
+      stuck_from_ns = 0;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();

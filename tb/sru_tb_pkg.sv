@@ -146,6 +146,23 @@ package sru_tb_pkg;
     return w;
   endfunction
 
+  // True when a fragment of a comma-separated list is part of the name, as the macro models match
+  function automatic bit name_listed(string names, string name);
+    string part;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        part = names.substr(start, i - 1);
+        start = i + 1;
+        for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++)
+          if (name.substr(j, j + part.len() - 1) == part)
+            return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Table occupancy predicted by inserting keys one at a time
   class sru_table_model;
     bit occupied [SLOTS];
