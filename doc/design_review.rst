@@ -1,10 +1,11 @@
 Bacolod-SRU design review
 =========================
 
-The plan was reviewed twice before design work, against the requirements alone. Each finding
-below was worked as a concrete failing case. The specification carries every fix, and the last
-column names the test or run that covers it. Test names are the testbench runs
-(``+test=NAME``), and runs are the records under ``runs/``.
+The plan was reviewed twice before design work, against the requirements alone. A third review
+read the repository and its records after the first whole sign-off run, without running the
+flow, and gave R3-1 to R3-6. Each finding below was worked as a concrete failing case. The
+specification carries every fix, and the last column names the test or run that covers it.
+Test names are the testbench runs (``+test=NAME``), and runs are the records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -149,4 +150,45 @@ column names the test or run that covers it. Test names are the testbench runs
      - high
      - Inserts are numbered in compare order, one cycle after the compare.
      - Message model; ``limits`` and ``hazards``
-
+   * - R3-1
+     - The power-virus window opened after the 1,536 inserts. Every ID in it was past the node
+       limit and only read the banks, so the allocator, collector, node map stream, bank and
+       staging writes and degree updates stood idle, which is not the specified workload.
+     - high
+     - The window lies over inserting lookup: every lane inserts fresh IDs, and the eight lanes
+       keep the eight banks busy with probe reads and insert writes.
+     - ``power_virus``; ``power-virus-window``
+   * - R3-2
+     - Five mutants survived: two round-robin masks, a BIST fail bit held at 0, and two
+       conditions that no chunk sequence was seen to reach.
+     - medium
+     - The specification states the service order of the bank arbiter and the reassembly
+       picker. The macro models take a stuck bit in chosen instances.
+     - ``mbist``, ``bist_abort``, ``hazards``; ``mutant-survivors``
+   * - R3-3
+     - The floorplan sized the core from the synthesized area on every run, so a change of
+       synthesis would move the outline frozen at RTL freeze.
+     - medium
+     - The frozen die and core stand in the flow settings. The floorplan check fails on any
+       other outline.
+     - ``make check-floorplan-fault``
+   * - R3-4
+     - Global routing passed 37 gcell edges over the derated capacity to the detailed router.
+     - medium
+     - Scan chains follow the clock trees, repairs add fewer cells, and M2 and M4 are derated
+       less. Global routing stops on any overflow.
+     - ``route-overflow``
+   * - R3-5
+     - The back end took the netlist from 49,335 to 64,609 cells, about 6,000 of them hold
+       buffers, and the ECO added 1,110 cells to fix a 3.7 ps margin.
+     - medium
+     - Scan chains are reordered along the trees, hold is repaired at the tree only where it
+       fails, and the ECO repairs only failing ends.
+     - ``repair-cells``; ``make cell-breakdown``
+   * - R3-6
+     - Two DRC markers of the first sign-off run were not diagnosed. CI named the tools, and
+       the project's own checks failed on bad inputs only in make targets, not in sign-off.
+     - low
+     - The markers are diagnosed in ``first-signoff``. ``tools/`` holds the installed-tools
+       check. Each own check has a ``[[fault]]`` entry.
+     - ``first-signoff``; sign-off check ``faults``

@@ -100,3 +100,43 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 64,609
      - 11,520
 
+   * - ``power-virus-window``
+     - 1aa38c3
+     - power and IR (f8c5993 layout and three grid trials)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``route-overflow``
+     - 72c038a
+     - ECO (flow figures)
+     - +30.0
+     - 0
+     - +9.5
+     - 0 edges
+     - 0 (router)
+     - 63,096
+     -
+   * - ``repair-cells``
+     - 72c038a
+     - ECO (flow figures)
+     - +30.0
+     - 0
+     - +9.5
+     - 0 edges
+     - 0 (router)
+     - 63,096
+     -
+   * - ``mutant-survivors``
+     - 1aa38c3
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -

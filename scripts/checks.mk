@@ -80,14 +80,18 @@ check-allocator:
 	  $(call viewer_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator.log) > /dev/null; \
 	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator.log; exit $$status
 
-# IR drop maps of the last sign-off run, for the documents
-IR_RUN ?= build/signoff/sru
+# IR drop maps of a sign-off run, for the documents
+# Every map shares one colour scale in mV, so that maps of two runs compare.
+IR_RUN    ?= build/signoff/sru
+IR_DEF    ?= build/final/sru.def
+IR_MAX_MV ?= 24
 .PHONY: ir-maps
 ir-maps:
-	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv $(CHECK_DIR)/ir_vdd.png
-	$(PYTHON) scripts/ir_map.py --ground $(IR_RUN)/ir/VSS.voltage.csv $(CHECK_DIR)/ir_vss.png
-	convert $(CHECK_DIR)/ir_vdd.png -scale 300% doc/figures/ir_vdd_$(IR_MAP_NAME).png
-	convert $(CHECK_DIR)/ir_vss.png -scale 300% doc/figures/ir_vss_$(IR_MAP_NAME).png
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv $(CHECK_DIR)/ir_vdd.png --def $(IR_DEF) --max-mv $(IR_MAX_MV)
+	$(PYTHON) scripts/ir_map.py --ground $(IR_RUN)/ir/VSS.voltage.csv $(CHECK_DIR)/ir_vss.png --def $(IR_DEF) --max-mv $(IR_MAX_MV)
+	convert $(CHECK_DIR)/ir_vdd.png -colors 64 doc/figures/ir_vdd_$(IR_MAP_NAME).png
+	convert $(CHECK_DIR)/ir_vss.png -colors 64 doc/figures/ir_vss_$(IR_MAP_NAME).png
 
 # Cells by kind after each stage
 BREAKDOWN_STAGES ?= detail_place cts global_route detail_route final eco

@@ -1,0 +1,117 @@
+Surviving mutants
+=================
+
+The whole sign-off run of the f8c5993 layout (record ``final-signoff``) caught 25 of 30 drawn
+mutants, one short of the 85% that the specification's sign-off asks for. Each survivor got a
+better test or an argument. The design and the draw were not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 40 20
+
+   * - Mutant
+     - Place and change
+     - What was done
+     - Now
+   * - 3
+     - ``rtl/sru_bank.v:86``, the round-robin mask of bank 1's arbiter
+     - The specification states the service order (section Bank arbitration). The ``hazards``
+       run starts with ``bank_order``: lanes 2 and 3 each send two new keys of bank 1 on
+       back-to-back beats from the pointer's reset position, and the order fixes their local
+       IDs as 0, 1, 2 and 3 in a stated order. The mutant, like a fixed priority, swaps two.
+     - caught
+   * - 13
+     - ``rtl/sru_reassembly.v:223``, bit 18 of the reassembly picker's search mask
+     - The specification states the picker's order (section Reassembly picker). The case
+       ``window_order`` in ``hazards`` sends 96 beats of hits with each lane on its own bank;
+       once the window is full, the order admits exactly one beat every four cycles. The
+       mutant gives gaps of 8, 1 and 3 cycles.
+     - caught
+   * - 19
+     - ``u_mbist.status_sync[13]`` stuck at 0, the fail flag of the CSR memory
+     - The macro models take ``+stuck_macro``, ``+stuck_bit`` and ``+stuck_from_ns``, which hold
+       one data bit at 0 on reads in the named instances. ``mbist`` runs BIST a second time with
+       the staging and CSR memories failing, and ``bist_abort`` with the hash and degree banks
+       failing. Every BIST check compares all 18 status bits, so each fail flag is seen both set
+       and clear.
+     - caught
+   * - 18
+     - ``rtl/sru_backend.v:75``, ``lookup_done`` inverted in the capture of ``next_node_over``
+     - No legal input shows it; argument below.
+     - survives
+   * - 26
+     - ``rtl/sru_node_half.v:43``, ``empty`` of the high half without ``pair_valid``
+     - No legal input shows it; argument below.
+     - survives
+
+The check then caught 28 of 30 (93.3%), and 17 of 20 control mutants (85%), with the bench's
+twelve runs taking 16.3 s in all (``signoff run --only bench,mutants`` and ``--only
+gatesim,mutants``, the latter passing the new runs on both netlists). The final sign-off record
+gives the figures of the whole run.
+
+Both conditions are redundant in every legal run, because the chunk controller's sequence keeps
+the cases that they separate from ever meeting. The mutation check's proof gives up on them after
+about a minute, since the argument needs an invariant over the whole chunk sequence rather than
+a short unrolling.
+
+Why mutant 18 cannot be shown
+-----------------------------
+
+The mutant inverts the condition of ``next_node_over``, so the register copies
+``chunk_node_over`` in every cycle except the one with ``lookup_done`` high. The register is read
+in one place only: ``out_node_over`` loads it when ``scatter_start`` is high, and from there it
+reaches the CSR status beat, ``LAST_CHUNK`` and ``ERROR``. The node map status beat takes
+``chunk_node_over`` directly. A port can therefore differ only if ``chunk_node_over`` changes
+between ``lookup_done`` of a chunk and the ``scatter_start`` of the same chunk.
+
+``chunk_node_over`` is the allocator's ``over`` register. It changes in three ways only.
+
+1. It is set by an insert flag that gets no number. Every insert flag comes from a read granted to
+   a lane lookup, one cycle before the bank answers the lane (stage 5 against stage 6). A lane
+   stays busy until one cycle after it has registered its last answer, ``done_next`` needs every
+   lane idle, and ``lookup_done`` is ``done_next`` registered. So no insert flag of a chunk comes
+   after its ``lookup_done``, and no other chunk's lookup runs before the next ``chunk_start``.
+2. It is cleared by ``chunk_start``. A chunk starts only through ``lookup_open``, which needs
+   ``front == FRONT_IDLE``. ``front`` leaves that state at ``chunk_start`` and returns to it only
+   in the cycle in which ``scatter_start`` of that chunk is raised (FRONT_READY, back end idle).
+   So the next ``chunk_start`` comes at least one cycle after this chunk's ``scatter_start``.
+3. It is cleared by the core reset, which clears ``next_node_over``, ``out_node_over`` and the
+   chunk controller in the same edge, so no chunk is then in flight in either design.
+
+A BIST run cannot fall in between either: it starts only when ``core_idle`` holds, which needs
+``front`` and ``back`` idle, and it never drives the allocator. Between ``lookup_done`` and
+``scatter_start`` there are at least the four drain cycles and the prefix, so the cycle before
+``scatter_start`` is never the ``lookup_done`` cycle. At every ``scatter_start`` the mutant
+register therefore holds the value that ``chunk_node_over`` has had since before ``lookup_done``,
+which is the value the design captured.
+
+Why mutant 26 cannot be shown
+-----------------------------
+
+The mutant drops ``|pair_valid`` from ``empty`` of the collector's high half, so a pair of banks 4
+to 7 that enters an empty queue in this cycle is not counted. ``empty`` feeds two terms:
+``push_status`` and ``node_map_idle``.
+
+- ``push_status`` needs ``status_pending``, which is set in the cycle after ``lookup_done``. A
+  pair leaves a bank in stage 6, the same cycle as the answer to its lane, and by point 1 above
+  ``lookup_done`` comes at least three cycles after the last answer of the chunk. The next chunk
+  starts only through ``lookup_open``, which needs ``node_map_idle`` and so ``status_pending``
+  clear. ``status_pending`` and a pair of banks 4 to 7 are therefore never high in one cycle.
+- ``node_map_idle`` is used only in ``lookup_open`` and ``core_idle``, and both also need
+  ``front == FRONT_IDLE``. A pair exists only between the fifth cycle after ``chunk_start`` and
+  ``lookup_done``, while ``front`` is FRONT_LOOKUP, so the dropped term never decides either.
+
+A reset in mid-chunk clears the banks' ``pair_valid`` registers, the queues and
+``status_pending`` in one edge, and a BIST request waits for ``core_idle``. Chunks at the node
+limit only refuse numbers (no pair leaves for a refused insert), and chunks past the edge limit
+only skip lookups, so neither changes the timing above.
+
+What was run
+------------
+
+The bench's own runs already contain resets in mid-chunk (``resets``, ``random``), a BIST request
+in mid-chunk (``bist_abort``), and node-limit and edge-limit chunks (``limits``, ``hazards``,
+``random``). A monitor bound into a separate build of the bench, which is not kept in the project, shadowed
+the mutant ``next_node_over`` and flagged every cycle with a high-half pair while
+``status_pending`` was set or ``front`` was idle. Over the twelve runs it saw 130 scatter starts
+and about 14,000 cycles with a pair of banks 4 to 7, and flagged none.
