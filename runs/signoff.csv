@@ -1,19 +1,21 @@
 name,figure,value
 sru,bench_lookup_ids_per_cycle,1.908
 sru,bench_lookup_ids_per_cycle_last_nodes,1.769
-sru,bench_virus_bank_busy_share,1
-sru,bench_virus_end_ns,5809.5
-sru,bench_virus_start_ns,2262.5
-sru,cell_area_um2,11520.2
+sru,bench_virus_bank_busy_share,0.9917
+sru,bench_virus_cycles,720
+sru,bench_virus_end_ns,2458.5
+sru,bench_virus_inserts,640
+sru,bench_virus_start_ns,1738.5
+sru,cell_area_um2,11401.8
 sru,core_area_um2,42449.1
 sru,die_area_um2,43648.5
 sru,excepted_endpoints,25011
 sru,exceptions,11
-sru,hold_slack_ns,0.012913
+sru,hold_slack_ns,0.009163
 sru,max_delays_ns,1
 sru,period_ns,1
-sru,power_mw,132.585
-sru,setup_slack_ns,0.056948
+sru,power_mw,134.342
+sru,setup_slack_ns,0.030637
 sru,synth_cells,49335
 sru,timed_endpoints,113647
-sru,wire_length_um,673780
+sru,wire_length_um,677435
