@@ -118,6 +118,7 @@ clean-flow:
 
 # Back end stages, project checks and protocol models
 -include flow/backend.mk
+include flow/views.mk
 include flow/macros.mk
 include scripts/checks.mk
 include model/murphi/model.mk
@@ -137,10 +138,13 @@ ci-early: $(BUILD_DIR)/detail_place.def
 	signoff run signoff/sru.toml --early $(BUILD_DIR)/detail_place.def --out build/signoff/ci-early -j $(NUM_THREADS)
 
 # Sign-off: the whole flow to GDS, the sign-off command, and the project's own checks
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/sru.toml -j $(NUM_THREADS)
+	signoff run signoff/sru.toml $(SIGNOFF_FLAGS) -j $(NUM_THREADS)
 	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=eco
+	$(MAKE) views check-views check-views-fault
 
 # Run a script of your own in the router with the flow's settings
 .PHONY: pnr-script

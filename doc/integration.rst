@@ -1,118 +1,331 @@
 Bacolod-SRU integration notes
 =============================
 
-The accelerator carries sixteen copies of Bacolod-SRU, one per sampling cluster. This document
-tells you what the chip must provide around each copy and what the hand-off views contain. The
-ports and registers are described in the Bacolod-SRU interface document.
+Bacolod-SRU is a hard block of 463.212 x 94.230 um in ASAP7, one flat level with 14 SRAM macros
+that runs at 1.0 GHz. The accelerator carries sixteen copies, one for each sampling cluster,
+and each copy sits in a strip between its sampler to the north and its feature loader to the
+south. This guide tells you how to place and connect a copy, what it needs from the chip, and
+what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
+interface document, and the design itself in the Bacolod-SRU specification.
 
-Placement in the chip
+Figures name the run that gave them. ``views`` is ``make views check-views`` on the present
+layout (commit 1aa38c3), and ``slack`` the sign-off command's slack check on the same DEF, both
+recorded in ``handoff-views`` under ``runs/``. ``final-signoff`` is the last whole sign-off run,
+on the layout of commit f8c5993.
+
+Placement
+---------
+
+Place every copy in orientation R0. A mirrored or turned copy puts the streams on the wrong
+edges and breaks the bump phase below.
+
+The chip's bumps lie on a 50 um grid, and the block's IR analysis is fed at its own bumps and
+nowhere else. Place each copy so that a bump column lies 25 um east of its west edge and its
+horizontal centre line lies midway between two bump rows. Two rows then cross the block, at
+22.115 um and 72.115 um above its south edge, with nine bumps of each rail. VDD and VSS
+alternate along each row and between the rows, and the bump at x = 25 um in the southern row
+is VDD. On a chip-wide checkerboard of VDD and VSS, you keep this phase when you move a copy by
+100 um along a row or across the rows, or by 50 um in both directions at once. A copy placed at
+any other phase has a different drop and must be analysed again.
+
+Pins and port budgets
 ---------------------
 
-The block is a 5:1 strip. The sampler lies to the north and the feature loader to the south.
+Every pin lies on the block's edge. The spans give the pin centres along the edge, from the
+west edge for the north and south pins and from the south edge for the west pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
-
-   * - Edge
-     - Pins
-   * - North
-     - ``s_edge_*``, spread over the eight 50 um slices east of the west block, lane by lane
-   * - South
-     - ``m_node_*`` and ``m_csr_*``
-   * - West
-     - ``clk``, ``rst_n``, ``pclk``, ``preset_n``, APB, TAP and scan pins
-   * - East
-     - None
-
-Signal pins and routing use M1 to M7. M8 and M9 carry only the block's power mesh, and the chip
-connects to it from its bumps. Keep chip signals off M8 and M9 over the block.
-
-Bump phase
-~~~~~~~~~~
-
-The chip's bump grid has a 50 um pitch. The block is placed so that two bump rows cross it at
-25 um above and below its centre line, with bump centres every 50 um along each row starting
-25 um from the west edge, alternating VDD and VSS along each row and between rows. The
-block's IR analysis is fed at those bumps and nowhere else, so every copy must be placed with
-this phase. A copy placed at another phase has its own drop and must be analysed again.
-
-The static drop of the block is held to 2.4% at power-virus power, which is 3% at 1.25 times
-that power. The chip's own drop from the package to the bumps adds to it, so the chip's IR
-budget must leave the block its 3%.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 65
-
-   * - Clock
-     - Frequency
-     - Notes
-   * - ``clk``
-     - 1.0 GHz
-     - Enters on the west edge; the block's own tree balances the slices. 100 MHz in scan shift.
-   * - ``pclk``
-     - 100 MHz
-     - Asynchronous to ``clk`` and ``tck``
-   * - ``tck``
-     - 25 MHz
-     - Asynchronous; the sixteen TAPs share it on a daisy chain
-
-The resets are asynchronous in assertion and are synchronized inside the block. Hold
-``rst_n`` low for at least 4 ``clk`` cycles and ``preset_n`` for at least 4 ``pclk`` cycles.
-``trst_n`` resets the TAP alone. The block accepts no edge until it has cleared its tables and
-received its configuration, which takes at most 300 core cycles plus 8 ``pclk`` cycles after
-``rst_n`` rises, with ``pclk`` running.
-
-Port timing
------------
-
-The budgets count from the mean arrival of the block's clock at its registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 15 15 35
+   :widths: 24 9 10 17 10 15 15
 
    * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Clock
      - Input delay
      - Output delay
-     - Driver and load
    * - ``s_edge_*``
+     - north
+     - M5, ``s_edge_tready`` on M7
+     - 89.3 to 415.7
+     - ``clk``
      - 400 ps
      - 400 ps
-     - BUFx2, 4 fF
-   * - ``m_node_*``, ``m_csr_*``
+   * - ``m_node_*``
+     - south
+     - M5 and M7
+     - 161.6 to 232.2
+     - ``clk``
      - 500 ps
      - 500 ps
-     - BUFx2, 4 fF
+   * - ``m_csr_*``
+     - south
+     - M5 and M7
+     - 253.6 to 326.3
+     - ``clk``
+     - 500 ps
+     - 500 ps
    * - ``apb_*``
+     - west
+     - M6
+     - 3.1 to 76.6
+     - ``pclk``
      - 4.5 ns
      - 4.5 ns
-     - BUFx2, 4 fF
    * - ``tms``, ``tdi``, ``tdo``
+     - west
+     - M6
+     - 4.2 to 7.7
+     - ``tck``
      - 16 ns
      - 16 ns
-     - BUFx2, 4 fF
+   * - ``scan_in``, ``scan_out``
+     - west
+     - M6
+     - 2.1 to 14.4
+     - ``clk``, chain 7 ``pclk``
+     - 30% of the period
+     - 30% of the period
+   * - ``clk``, ``pclk``, ``tck``, ``rst_n``, ``preset_n``, ``trst_n``, ``scan_en``, ``scan_mode``
+     - west
+     - M6
+     - 5.4 to 68.5
+     -
+     -
+     -
 
-``tdo`` changes on the falling edge of ``tck``. ``s_edge_tready`` falls as soon as ``rst_n``
-falls, and ``apb_pready`` as soon as ``preset_n`` falls, without a clock edge.
+An input delay is the latest arrival after the clock edge that you must meet, and an output
+delay is the time that the block leaves you before the next edge. Both count from the mean
+arrival of the block's clock at its own registers, which is given below. The minimum delay of
+every port is 0, so you must hold each input until that mean arrival. The block was signed off
+with a BUFx2 of the RVT library driving each input and 4 fF on each output. The scan budgets
+are 30% of the shift period on each side, 3 ns at 100 MHz, for chain 7 on ``pclk`` as well.
 
-Test
+``s_edge_tready`` falls as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``preset_n``
+falls, without a clock edge. The path from ``rst_n`` to ``s_edge_tready`` is bounded to 600 ps,
+the 1 ns bound of the reset pins less the 400 ps budget. The path from ``preset_n`` to
+``apb_pready`` is not timed.
+Reset the APB master with the same pin, because it must sample ``apb_pready`` only after its
+own reset ends.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and every crossing between them is inside
+the block. Each enters on the west edge. ``clk`` then runs on an unloaded spine to the centre
+of the strip and a balanced tree to the eight slices.
+
+.. list-table:: Clock arrival at the block's registers (``views``)
+   :header-rows: 1
+   :widths: 10 14 14 16 14 16
+
+   * - Clock
+     - Period
+     - Mean at SS
+     - Budget reference at SS
+     - Mean at FF
+     - Budget reference at FF
+   * - ``clk``
+     - 1 ns, 10 ns in shift
+     - 476.1 ps
+     - 440.5 to 511.7 ps
+     - 298.8 ps
+     - 277.6 to 319.9 ps
+   * - ``pclk``
+     - 10 ns
+     - 129.2 ps
+     - 118.9 to 139.5 ps
+     - 76.9 ps
+     - 71.3 to 82.5 ps
+   * - ``tck``
+     - 40 ns
+     - 139.5 ps
+     - 129.2 to 149.7 ps
+     - 83.6 ps
+     - 77.7 to 89.4 ps
+
+The mean is taken over every register that the clock reaches, without the SRAMs and clock
+gates, in the functional mode. The port budgets count from the register nearest that mean,
+whose early and late arrival (with the 5% derate) are the reference columns. The ``clk``
+registers lie between 419 and 516 ps at SS and between 263 and 331 ps at FF, the eight slice
+taps within 18.1 ps of each other, and the registers on port paths within 38.6 ps of the mean
+(``make clock-report`` on the present layout, with the router's own extraction). Sign-off uses
+30 ps of setup and 8 ps of hold uncertainty on every clock, with 5% on-chip variation and 10%
+on the SRAMs' own delays.
+
+Resets
+------
+
+Each reset acts on its own clock domain alone. All three assert asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Resets the core, the BIST sequencer and the core side of both crossings. A chunk in
+       progress is lost and its streams stop at the next edge, and a BIST run is aborted. After
+       it rises the core clears its tables (256 cycles) and reloads the configuration, and
+       ``s_edge_tready`` rises at most 300 ``clk`` cycles plus 8 ``pclk`` cycles later, with
+       ``pclk`` running.
+   * - ``preset_n``
+     - 4 ``pclk`` cycles
+     - Returns the APB registers to their reset values and sends them to the core when it
+       rises. A chunk in progress keeps the values it started with. ``apb_pready`` is low while
+       it is low and for two ``pclk`` edges after it rises.
+   * - ``trst_n``
+     - the cell's pulse width
+     - Resets the TAP to Test-Logic-Reset, which selects IDCODE, and clears the BIST run
+       request, which aborts a run.
+
+Test access port
+----------------
+
+The block has one IEEE 1149.1 TAP, which is one of sixteen on the chip's daisy chain, as in the
+multi-TAP chain of the paper Multi-TAP Architecture for IP Core Testing and Debugging on
+Network-On-Chip (Section II). ``tdo`` changes on the falling edge of ``tck`` and is 0 outside
+Shift-IR and Shift-DR, so it needs no tristate on the chain. Registers shift least significant
+bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0x00, 0xFF
+     - BYPASS
+     - 1
+     - Captures 0
+   * - 0x01
+     - IDCODE
+     - 32
+     - Captures 0x15352001, the same in all sixteen copies
+   * - 0x02
+     - MBIST_CTRL
+     - 1
+     - Update-DR writes the run request, Capture-DR reads it back
+   * - 0x03
+     - MBIST_STATUS
+     - 18
+     - Capture only: [0] busy, [1] done, [2] pass, [3] aborted, [17:4] fail flags
+   * - others
+     - BYPASS
+     - 1
+     - Captures 0
+
+The instruction register is 8 bits long and Capture-IR loads ``8'b00000001``. Because both all
+zeros and all ones select BYPASS, you can park the fifteen other copies by loading zeros into
+their instruction registers, and each then adds one bit to every data scan. A copy is told from
+the others by its place on the chain only.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 14 SRAMs at the core clock, so ``clk`` and ``rst_n`` must be running
+and released. Run it through the TAP as follows.
+
+1. Load MBIST_CTRL into this copy's instruction register and BYPASS into the others, and shift
+   a 1 into the request. Any chunk that has started finishes first, and no new one starts.
+2. Wait for the run. The march takes 20,480 ``clk`` cycles (10 operations on each of 2,048
+   addresses), and with the settle windows on both sides (1,023 cycles each) and the sweep that
+   clears the tables afterwards a run on an idle core takes about 22,900 cycles, 23 us at
+   1 GHz. The RTL testbench passed a run in 29.0 us from the request, polling every 2 us
+   (``final-signoff``).
+3. Load MBIST_STATUS and capture its 18 bits until done is 1 and busy is 0. Pass is 1 when no
+   fail flag is set. Flag 4+i is hash bank i (0 to 7), flag 12 the staging memory, flag 13 the
+   CSR memory and flags 14 to 17 the degree banks 0 to 3.
+4. Shift a 0 into MBIST_CTRL. A new run needs the request cleared and set again.
+
+Clearing the request during a run aborts it, and ``trst_n`` or ``rst_n`` does the same. The
+block then clears its memories and reports done with aborted set. The status also shows in the
+APB ``STATUS`` register (BIST_BUSY). The final netlist passes BIST in the gate-level runs of
+``final-signoff``.
+
+Scan
 ----
 
-In the TAP chain the block is one of sixteen; its instruction register is 8 bits wide and both
-all zeros and all ones select BYPASS, so a disabled TAP loaded with all zeros passes data in one
-bit. Memory BIST of the 14 SRAMs runs through the TAP instructions MBIST_CTRL and
-MBIST_STATUS. Scan has eight chains, seven on ``clk`` and one on ``pclk``, shifted at up to
-100 MHz with ``scan_mode`` and ``scan_en`` high. The TAP flops are not on a chain.
+The block has eight chains, stitched by location. The TAP's flops are on none of them.
+
+.. list-table:: Chains of the present layout
+   :header-rows: 1
+   :widths: 16 26 14 14
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 2,501 each
+   * - 6
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - ``clk``
+     - 2,499
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - ``pclk``
+     - 372
+
+Set ``scan_mode`` to 1 for the whole test. The reset synchronizers then pass ``rst_n`` and
+``preset_n`` straight to their domains, so your tester controls the resets directly. Set
+``scan_en`` to 1 to shift, with ``clk`` and ``pclk`` at up to 100 MHz, and to 0 for the capture
+cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 17,877 flops
+through a buffer tree of three levels. In normal operation both pins must stay at 0, since the
+functional constraints hold them there.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, straps on M5, M6 and M7, and power-only meshes on M8
+(2.0 um at 6.0 um) and M9 (3.0 um at 8.0 um). The chip's bumps land on the M9 straps, which
+are the VDD and VSS pins of the abstract. Keep the chip's own M8 and M9 off the block.
+
+The requirement allows 3% of static drop on each rail at 1.25 times power-virus power, and the
+block was held to 2.4% at the simulated power, which is the same limit. That is the block's
+share alone. The drops of the levels add, so the chip's drop from the package to the block's
+bumps comes on top, and the chip's IR budget must leave the block its 3%.
+
+.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Power of one copy
+     - (figure from the release run)
+   * - Power of sixteen copies
+     - (figure from the release run)
+   * - Static drop on VDD and VSS at 1.25 times that power
+     - (figure from the release run)
+
+The 14 SRAMs add 56 mW to each copy at their stated figures. SLVT cells make up 7.7% of the
+final cells (4,873 of 63,082), against at most 25%, which keeps the leakage of sixteen copies
+down (``make check-vt-layout`` on the present layout).
+
+Keep-outs and routing layers
+----------------------------
+
+The block routes signals on M2 to M7 and clocks on M4 to M7, and its grid uses M1 to M9. The
+abstract therefore blocks every layer from M1 to M9 over the whole block, so you must route
+nothing across it and reach its pins from outside the outline only. Inside the outline the
+block keeps a margin of 1.08 um between its edge and its rows.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database into ``build/final``.
+``make views`` writes the views into ``build/final``, and ``make check-views`` reads each of
+them back in a fresh session. The parasitics and the abstract come from the sign-off DEF, and
+the constraints and timing models from the final netlist with those parasitics, one corner a
+session.
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +334,98 @@ Hand-off views
    * - File
      - Content
    * - ``sru.gds``
-     - Layout, with the SRAMs as their abstracts
+     - Layout, with the SRAMs as empty cells, since the kit ships no layout of them
    * - ``sru.lef``
-     - Abstract with pins and obstructions
-   * - ``sru_slow.lib``, ``sru_fast.lib``
-     - Timing models at SS and FF, each written alone
+     - Abstract: outline, signal pins, VDD and VSS on M9, and M1 to M9 blocked
    * - ``sru.v``
-     - Final netlist with scan
+     - Final netlist with the scan chains, the clock tree and the tie cells. Fill, decap and
+       tap cells are left out.
+   * - ``sru_slow.lib``, ``sru_fast.lib``
+     - Timing models at SS and FF in the functional mode, each written in a session with only
+       its own corner loaded and without the port drivers
    * - ``sru_slow.spef``, ``sru_fast.spef``
-     - Parasitics
-   * - ``sru.sdc``
-     - Functional constraints without drivers
+     - Parasitics. The kit has one set of extraction rules, so both files hold the same values.
+   * - ``sru_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``mbist``) at each corner (``slow``,
+       ``fast``)
 
-The SRAM models carry no power, and their timing has only a typical view, so every power and IR
-figure is an estimate built on 4 mW for each ``fakeram_256x64``, 6 mW for each
-``fakeram7_2048x39`` and 3 mW for each ``fakeregfile_128x64`` at full rate.
+Each constraints file reads alone in any timer. It sources nothing, and its port delays and
+case settings are plain numbers. A port delay counts from the clock edge at the clock port and
+holds the budget plus the arrival of the reference register at that corner, so there is one
+file for each corner. The head of each file names the register and its arrival. Where the 1 ns
+bound from a reset pin reaches an output (``rst_n`` to ``s_edge_tready``), the file adds a
+bound for that path alone, shortened by the same arrival, because the bound ignores clock
+latency.
+
+The timing models have no arcs on ``scan_en``, ``scan_mode`` and ``scan_in``, which the
+functional mode holds, nor on inputs that nothing reads (such as ``apb_paddr[1:0]``) and
+outputs that a tie cell drives. Time scan shift with the netlist and the ``shift`` constraints
+instead.
+
+The read-back compares the netlist's ports with the pins of the abstract, the models and the
+layout, and checks that the models time every other port. It reads each constraints file with
+the netlist and its parasitics, checks that every command took hold and every loaded net has
+parasitics, and compares the worst setup and hold slack with the sign-off report of the same
+DEF. A mode and corner passes when both differ from sign-off by at most 10 ps, 1% of the core
+period, in every mode. The slack through each port must also stay within 10 ps of the slack
+under the original constraints. ``make check-views-fault`` repeats the read-back on a damaged
+copy, whose fast functional constraints are the slow corner's and whose abstract lacks
+``scan_out[7]``, and passes only when both faults are refused.
+
+.. list-table:: Read-back against sign-off, worst slack in ps (``views``, ``slack``)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - func
+     - SS
+     - +30.6
+     - +30.6
+     - +29.1
+     - +29.1
+   * - func
+     - FF
+     - +233.2
+     - +233.2
+     - +9.2
+     - +9.2
+   * - shift
+     - SS
+     - +222.9
+     - +222.9
+     - +30.9
+     - +29.1
+   * - shift
+     - FF
+     - +433.4
+     - +433.4
+     - +9.9
+     - +9.2
+   * - mbist
+     - SS
+     - +30.9
+     - +30.6
+     - +29.1
+     - +29.1
+   * - mbist
+     - FF
+     - +233.6
+     - +233.2
+     - +9.2
+     - +9.2
+
+What was not checked
+--------------------
+
+- The SRAMs have typical timing views only, derated by 10% at both corners, and no power, so
+  every power and IR figure is an estimate. The GDS holds no layout of them.
+- The IR figures are static and hold only at the bump phase above.
+- The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
+  and shift is timed only at 10 ns.
+- The DRC deck of the kit ran on 94 of the 470 windows of the die (``final-signoff``).
+- Five mutants of the testbench survive (``final-signoff``), so the block is not signed off.

@@ -52,9 +52,7 @@ export GDS_FILES            = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7s
 export GDS_ALLOW_EMPTY      = fake.*
 export GDS_PIN_DATATYPE     = 251
 
-# Hand-off views and ECO
-export VIEWS_SDC            = constraints/sru_func.sdc
-export VIEW_CORNERS         = slow fast
+# ECO
 # The ECO extracts its own parasitics unless a folder of sign-off SPEF of this same
 # layout is named here.
 export SIGNOFF_PARASITICS  ?= none
@@ -71,7 +69,7 @@ BACKEND_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/backend
 SETTING_VALUES   = $(foreach v,$(FLOW_SETTINGS) $(BACKEND_SETTINGS),$(v)=$($(v)))
 STAGE_INPUTS    += flow/backend.tcl flow/backend.mk flow/scan_reorder.tcl
 
-.PHONY: cts route final gds views eco clock-report
+.PHONY: cts route final gds eco clock-report
 
 $(eval $(call stage,cts,detail_place.odb))
 $(eval $(call stage,global_route,cts.odb))
@@ -98,20 +96,6 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/gds.inputs
 	$(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	grep -h "^\[stage\]" $(LOG_DIR)/gds.log || true
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
-
-# Hand-off views, one corner a session
-VIEW_FILES = $(FINAL_DIR)/$(DESIGN_NAME).lef $(FINAL_DIR)/$(DESIGN_NAME).sdc \
-             $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef)
-$(eval $(call stamp,views,flow/views.tcl $(BUILD_DIR)/eco.odb $(STAGE_INPUTS) $(VIEWS_SDC),$(SETTING_VALUES)))
-$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.inputs
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(call pnr_command,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) > /dev/null \
-	    || { tail -30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	  grep -h "^\[stage\]" $(LOG_DIR)/views_$$corner.log || true; \
-	done
-	touch $@
-$(VIEW_FILES): $(BUILD_DIR)/views.done
-views: $(VIEW_FILES)
 
 # Clock skew and insertion by slice
 CLOCK_REPORT_STAGE ?= detail_route

@@ -56,6 +56,7 @@ named in `tools/README.rst` for synthesis, place and route, simulation and equiv
 | `make signoff` | Rebuilds to GDS, runs `signoff` in full, then the project's own checks |
 | `make place` | Synthesis, floorplan, grid, scan and placement in `build/flow` |
 | `make gds views` | Clock tree, routing, ECO, final netlist and DEF, GDS, LEF, Liberty, SPEF and SDC in `build/final` |
+| `make check-views` | Reads every hand-off view back and compares its slack with the sign-off run |
 | `make checks clock-report` | Scan shift, four-state reset, Vt share, floorplan, allocator slack and clock tree |
 | `make model` | The Murphi models of the lookup protocol (outside CI) |
 
