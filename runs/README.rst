@@ -140,3 +140,13 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      -
      -
      -
+   * - ``closure-signoff``
+     - 1aa38c3
+     - sign-off (PASS)
+     - +30.6
+     - 0
+     - +9.2
+     - 0 edges
+     - 0
+     - 63,096
+     - 11,402

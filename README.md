@@ -9,41 +9,39 @@ through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 
 ![Routed design](doc/figures/sru_routed_small.png)
 
-*Routed design built from commit f8c5993: the eight hash banks in the upper row, the staging,
+*Routed design built from commit 1aa38c3: the eight hash banks in the upper row, the staging,
 degree and CSR memories in the lower row, lanes to the north, back end to the south, clock,
 APB and TAP in the west block.*
 
 ## Status
 
-The design is **not signed off**. The last whole run of `signoff` on the layout built from
-commit f8c5993 ended **SIGNOFF OPEN**: 27 checks passed, and the mutation score of the
-testbench, 25 of 30 mutants caught against 26 required, is open in `signoff/pending`. Every
-other target below is met. The RTL is frozen at commit 372912f. Figures of the SRAMs' power
-and timing rest on their stated full-rate power and typical-only views, so power and IR drop
-are estimates. `make signoff` from a clean checkout of commit 03e7559 rebuilt the same layout
-and gave the same verdict, with 28 checks passed and every own check passing.
+The whole run of `signoff` on the layout built from commit 1aa38c3 (RTL frozen at 372912f)
+ended **SIGNOFF PASS**: 29 checks passed, none open, and frozen, antenna, rebuilt, levels and
+record had nothing to judge (record `closure-signoff`, figures in `runs/signoff.csv`). Figures
+of the SRAMs' power and timing rest on their stated full-rate power and typical-only views, so
+power and IR drop are estimates.
+
+Not done yet: the release. `signoff run --release` and `make signoff` in a fresh clone of the
+release commit were not run, so there is no release 1.0 and no release record. The project's own
+checks (`make checks clock-report`) and the hand-off read-back (`make check-views`) were not run
+on this layout after the sign-off run; the read-back ran on it against a slack-only sign-off run
+(`runs/handoff-views.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +56.9 ps in func and mbist | `final-signoff` |
-| Hold | at FF, 8 ps | +12.9 ps | `final-signoff` |
-| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `final-signoff` |
-| APB 100 MHz, TCK 25 MHz | asynchronous | every crossing listed and bounded at 1 ns | `final-signoff` |
-| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 36.9 ps of the mean arrival | `final-signoff` |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.78% VDD, 1.96% VSS at 1x (2.2%, 2.45% at 1.25x), estimate | `final-signoff` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +30.6 ps | `closure-signoff` |
+| Hold | at FF, 8 ps | +9.2 ps | `closure-signoff` |
+| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `closure-signoff` |
+| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 37.8 ps of the mean arrival at SS | `closure-signoff` |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.79% VDD, 1.98% VSS at 1x (2.24%, 2.47% at 1.25x), estimate | `closure-signoff` |
+| Power, virus window over inserting lookup | | 134.3 mW, estimate | `closure-signoff` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.908 over a chunk, 1.769 from 1,434 to 1,536 nodes | bench `throughput` |
-| SLVT share | at most 25% of cells | 7.9% of the final cells | `make checks` |
-| Starting utilization | 52% | 52.00% | `make place` |
-| Memory BIST | passes on the final netlist | all 14 macros pass in the gate-level runs | `final-signoff` (gatesim) |
-| Scan | chains shift | 8 chains, 17,877 flops, all shift | `make checks` |
-| DRC, LVS, routing | clean | clean (DRC on 94 of 470 windows) | `final-signoff` |
-| Mutants | 85% of 30, 70% of 20 control | 83.3%, 80.0% | open |
-
-The five surviving mutants change only the service order of two round-robin arbiters, a BIST
-fail bit that only a failing macro would show, and two conditions that the chunk sequence makes
-redundant; `runs/final-signoff.rst` explains each. The gate-level power-virus run keeps all
-eight banks busy in every cycle of its window, with fresh IDs that end over the node limit,
-since a chunk can number only 1,536.
+| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | `closure-signoff` (goals) |
+| Global-route overflow | none before detailed routing | 0 edges | `route-overflow` |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | `closure-signoff` |
+| Coverage | 90% lines and branches | 97.6%, 96.5% | `closure-signoff` |
+| DRC, LVS, routing | clean | clean | `closure-signoff` |
+| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | `closure-signoff` (faults) |
 
 ## Using the repository
 
