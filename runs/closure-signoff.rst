@@ -50,5 +50,9 @@ Setup fell from +56.9 ps on the f8c5993 layout to +30.6 ps, and hold from +12.9 
 since the repairs now add fewer cells and the ECO pads only failing ends. The IR maps of this
 run are ``doc/figures/ir_vdd_after.png`` and ``ir_vss_after.png``.
 
-Not run on this layout after the sign-off run: ``make checks clock-report``, ``make
-check-views``, ``signoff run --release`` and ``make signoff`` in a fresh clone.
+``make checks`` then passed the scan shift, four-state reset, Vt share and floorplan checks and
+their faults, and failed one: ``FAIL: allocator slack 89.9 ps, at least 100 ps`` (DR-12), where
+the f8c5993 layout had 130.2 ps. The setup margin lost by the smaller repairs falls on this
+path too; it is listed in ``signoff/pending`` and not yet diagnosed. Not run: the clock report,
+``make check-views`` after the run, ``signoff run --release`` and ``make signoff`` in a fresh
+clone.

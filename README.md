@@ -21,11 +21,13 @@ record had nothing to judge (record `closure-signoff`, figures in `runs/signoff.
 of the SRAMs' power and timing rest on their stated full-rate power and typical-only views, so
 power and IR drop are estimates.
 
-Not done yet: the release. `signoff run --release` and `make signoff` in a fresh clone of the
-release commit were not run, so there is no release 1.0 and no release record. The project's own
-checks (`make checks clock-report`) and the hand-off read-back (`make check-views`) were not run
-on this layout after the sign-off run; the read-back ran on it against a slack-only sign-off run
-(`runs/handoff-views.rst`).
+The design is therefore **not signed off**: `make checks` on this layout passed the scan shift,
+four-state reset, Vt share (SLVT 7.7%) and floorplan checks and their faults, but the allocator
+round trip has 89.9 ps of slack at SS against the 100 ps of DR-12, so `allocator_slack` stands
+in `signoff/pending`. The clock report was not run after that failure. Not done yet: the
+release. `signoff run --release` and `make signoff` in a fresh clone were not run, so there is
+no release 1.0 and no release record. The hand-off read-back (`make check-views`) ran on this
+layout against a slack-only sign-off run (`runs/handoff-views.rst`), not after the whole run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
