@@ -28,6 +28,20 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
 }
 report_corner_figures eco_before
 
+# The allocator round trip keeps at least 100 ps of setup slack at SS (design
+# review DR-12), more than the margin that the other paths get. The ECO sees
+# that as a tighter bound on those paths alone: the clock period less the
+# review's slack, with latency and uncertainty counted as for the clock. The
+# sign-off constraints are not changed.
+set allocator_slack_ps 100
+set allocator_through [get_pins -hierarchical u_lookup.u_banks.u_allocator*]
+set core_period [get_property [get_clocks $::env(CTS_CORE_CLOCK)] period]
+set_max_delay [expr {$core_period - $allocator_slack_ps}] \
+  -from [all_registers -clock_pins] -through $allocator_through
+report_figure eco_allocator_slack_ps [format %.1f [expr {[get_property \
+  [find_timing_paths -from [all_registers -clock_pins] -through $allocator_through -sort_by_slack] \
+  slack] + $allocator_slack_ps}]]
+
 # Note where every cell stands and what it is
 set fillers [masters_matching $::env(FILL_CELL_PATTERNS)]
 set before {}
