@@ -97,7 +97,9 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
      - The allocator round trip with a carry chain after the flags misses by about 37 ps at LVT.
      - high
      - Precomputed counter sums, thermometer counts and one-hot selects.
-     - ``make check-allocator`` on the sign-off layout at SS (``final-signoff``)
+     - ``make check-allocator`` on the sign-off layout at SS (``allocator-margin``);
+       ``make check-allocator-early`` on the synthesized netlist (159.4 ps, passes) and the
+       first placement (53.1 ps, fails: a listed miss, ``allocator-margin``)
    * - R2-1
      - A short chunk's scatter overwrites the CSR memory while the previous chunk's columns
        wait behind a stalled ``m_csr``.

@@ -71,14 +71,32 @@ check-vt-synth: $(SYNTH_NETLIST_FILE)
 check-vt-layout: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py --netlist $< --max-slvt $(SYNTH_SLVT_MAX_PCT)
 
-# Allocator round trip on the sign-off layout and parasitics at SS (DR-12: 100 ps)
+# Allocator round trip at SS (DR-12: 100 ps): on the sign-off layout and
+# parasitics (part of the checks), and on the synthesized netlist and the
+# first placement with ideal clocks (check-allocator-early)
 ALLOCATOR_SLACK_MIN_PS ?= 100
-.PHONY: check-allocator
+.PHONY: check-allocator check-allocator-early check-allocator-synth check-allocator-placed
 check-allocator:
-	CHECK_DEF=build/signoff/sru/layout/final.def CHECK_SPEF=build/signoff/sru/parasitics/SS.spef \
+	@mkdir -p $(CHECK_DIR)
+	ALLOCATOR_STAGE=final CHECK_DEF=build/signoff/sru/layout/final.def CHECK_SPEF=build/signoff/sru/parasitics/SS.spef \
 	  ALLOCATOR_SLACK_MIN_PS=$(ALLOCATOR_SLACK_MIN_PS) \
 	  $(call viewer_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator.log) > /dev/null; \
 	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator.log; exit $$status
+
+check-allocator-early: check-allocator-synth check-allocator-placed
+
+check-allocator-synth: $(SYNTH_NETLIST_FILE)
+	@mkdir -p $(CHECK_DIR)
+	ALLOCATOR_STAGE=synth CHECK_NETLIST=$(abspath $<) ALLOCATOR_SLACK_MIN_PS=$(ALLOCATOR_SLACK_MIN_PS) \
+	  $(call viewer_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator_synth.log) > /dev/null; \
+	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator_synth.log; exit $$status
+
+# The placed database is read by the layout tool, whose database it is
+check-allocator-placed: $(BUILD_DIR)/detail_place.odb
+	@mkdir -p $(CHECK_DIR)
+	ALLOCATOR_STAGE=placed CHECK_DB=$(abspath $<) ALLOCATOR_SLACK_MIN_PS=$(ALLOCATOR_SLACK_MIN_PS) \
+	  $(call pnr_command,scripts/allocator_slack.tcl,$(abspath $(CHECK_DIR))/allocator_placed.log) > /dev/null; \
+	  status=$$?; grep -h "^allocator\|^PASS\|^FAIL" $(CHECK_DIR)/allocator_placed.log; exit $$status
 
 # IR drop maps of a sign-off run, for the documents
 # Every map shares one colour scale in mV, so that maps of two runs compare.
