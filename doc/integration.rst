@@ -294,21 +294,23 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power)
+.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power; sign-off run of the layout of 953eec8, record ``allocator-margin``)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power of one copy
-     - (figure from the release run)
+     - 134.3 mW at TT, estimate
    * - Power of sixteen copies
-     - (figure from the release run)
+     - 2.15 W at TT, estimate
+   * - Static drop on VDD and VSS at that power
+     - 1.79% and 1.98% of 0.7 V, estimate
    * - Static drop on VDD and VSS at 1.25 times that power
-     - (figure from the release run)
+     - 2.24% and 2.47%, scaled from the line above, estimate
 
 The 14 SRAMs add 56 mW to each copy at their stated figures. SLVT cells make up 7.7% of the
-final cells (4,873 of 63,082), against at most 25%, which keeps the leakage of sixteen copies
+final cells (4,879 of 63,082), against at most 25%, which keeps the leakage of sixteen copies
 down (``make check-vt-layout`` on the present layout).
 
 Keep-outs and routing layers

@@ -150,3 +150,23 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,096
      - 11,402
+   * - ``allocator-margin``
+     - 953eec8
+     - sign-off (PASS)
+     - +29.7
+     - 0
+     - +9.2
+     - 0 edges
+     - 0
+     - 63,096
+     - 11,402
+   * - ``allocator-margin`` (placement trial)
+     - 91e37c3, scratch
+     - placement
+     - +42.1 (ideal)
+     - 0
+     -
+     -
+     -
+     - 55,220
+     -

@@ -53,6 +53,7 @@ run are ``doc/figures/ir_vdd_after.png`` and ``ir_vss_after.png``.
 ``make checks`` then passed the scan shift, four-state reset, Vt share and floorplan checks and
 their faults, and failed one: ``FAIL: allocator slack 89.9 ps, at least 100 ps`` (DR-12), where
 the f8c5993 layout had 130.2 ps. The setup margin lost by the smaller repairs falls on this
-path too; it is listed in ``signoff/pending`` and not yet diagnosed. Not run: the clock report,
+path too. Record ``allocator-margin`` gives the cause, the fix in the ECO and the whole run
+that followed. Not run: the clock report,
 ``make check-views`` after the run, ``signoff run --release`` and ``make signoff`` in a fresh
 clone.

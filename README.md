@@ -9,41 +9,48 @@ through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 
 ![Routed design](doc/figures/sru_routed_small.png)
 
-*Routed design built from commit 1aa38c3: the eight hash banks in the upper row, the staging,
+*Routed design built from commit 953eec8, the layout signed off in record `allocator-margin`: the eight hash banks in the upper row, the staging,
 degree and CSR memories in the lower row, lanes to the north, back end to the south, clock,
 APB and TAP in the west block.*
 
 ## Status
 
-The whole run of `signoff` on the layout built from commit 1aa38c3 (RTL frozen at 372912f)
-ended **SIGNOFF PASS**: 29 checks passed, none open, and frozen, antenna, rebuilt, levels and
-record had nothing to judge (record `closure-signoff`, figures in `runs/signoff.csv`). Figures
-of the SRAMs' power and timing rest on their stated full-rate power and typical-only views, so
-power and IR drop are estimates.
+The whole run of `signoff` on the layout built from commit 953eec8 (RTL frozen at 372912f)
+ended **SIGNOFF PASS**: 29 checks passed, none of its checks open, and frozen, antenna, rebuilt, levels and
+record had nothing to judge (record `allocator-margin`, figures in `runs/signoff.csv`).
+`make checks clock-report` passed on that layout: scan shift on 8 of 8 chains, four-state
+reset, Vt share (SLVT 7.7%), floorplan, the allocator round trip at 125.2 ps against the
+100 ps of DR-12, the clock tree, and each of their faults. Figures of the SRAMs' power and
+timing rest on their stated full-rate power and typical-only views, so power and IR drop are
+estimates.
 
-The design is therefore **not signed off**: `make checks` on this layout passed the scan shift,
-four-state reset, Vt share (SLVT 7.7%) and floorplan checks and their faults, but the allocator
-round trip has 89.9 ps of slack at SS against the 100 ps of DR-12, so `allocator_slack` stands
-in `signoff/pending`. The clock report was not run after that failure. Not done yet: the
-release. `signoff run --release` and `make signoff` in a fresh clone were not run, so there is
-no release 1.0 and no release record. The hand-off read-back (`make check-views`) ran on this
-layout against a slack-only sign-off run (`runs/handoff-views.rst`), not after the whole run.
+Open:
+
+- DR-12 also asks for 100 ps on the allocator paths at the first placement, and
+  `make check-allocator-placed` reads 53.1 ps there (row `allocator_slack_placed` in
+  `signoff/pending`; the synthesized netlist has 159.4 ps). A scratch trial with setup repair at
+  placement under the same bound gave 142.1 ps; that flow change and its own whole run are
+  still to come (record `allocator-margin`).
+- No release yet: `signoff run --release` and `make signoff` in a fresh clone were not run on
+  this layout, so there is no release 1.0 and no release record.
+- The hand-off views were rebuilt from this layout; their read-back (`make check-views`) is
+  reported in `runs/handoff-views.rst` only as far as it ran.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +30.6 ps | `closure-signoff` |
-| Hold | at FF, 8 ps | +9.2 ps | `closure-signoff` |
-| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `closure-signoff` |
-| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 37.8 ps of the mean arrival at SS | `closure-signoff` |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.79% VDD, 1.98% VSS at 1x (2.24%, 2.47% at 1.25x), estimate | `closure-signoff` |
-| Power, virus window over inserting lookup | | 134.3 mW, estimate | `closure-signoff` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +29.7 ps | `allocator-margin` |
+| Hold | at FF, 8 ps | +9.2 ps | `allocator-margin` |
+| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `allocator-margin` |
+| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 37.7 ps of the mean arrival at SS | `allocator-margin` |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.79% VDD, 1.98% VSS at 1x (2.24%, 2.47% at 1.25x), estimate | `allocator-margin` |
+| Power, virus window over inserting lookup | | 134.3 mW, estimate | `allocator-margin` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.908 over a chunk, 1.769 from 1,434 to 1,536 nodes | bench `throughput` |
-| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | `closure-signoff` (goals) |
+| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | `allocator-margin` (goals) |
 | Global-route overflow | none before detailed routing | 0 edges | `route-overflow` |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | `closure-signoff` |
-| Coverage | 90% lines and branches | 97.6%, 96.5% | `closure-signoff` |
-| DRC, LVS, routing | clean | clean | `closure-signoff` |
-| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | `closure-signoff` (faults) |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | `allocator-margin` |
+| Coverage | 90% lines and branches | 97.6%, 96.5% | `allocator-margin` |
+| DRC, LVS, routing | clean | clean | `allocator-margin` |
+| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | `allocator-margin` (faults) |
 
 ## Using the repository
 
