@@ -107,3 +107,25 @@ the functional one, while sign-off gave the same figures in func and mbist.
 Not checked: the views at the typical corner, which sign-off times but the hand-off leaves
 out, and any timer other than OpenROAD's. The sign-off run behind the table checked slack
 alone, so the layout's other checks stand as the last whole run left them.
+
+After the whole run of 953eec8
+------------------------------
+
+``make views`` rebuilt every view from the layout of 953eec8, and ``make check-views`` read them
+back against the report of that layout's whole sign-off run (SIGNOFF PASS, record
+``allocator-margin``)::
+
+    [views] sign-off report build/signoff/sru/report.json (PASS) judged this DEF
+    [views] pass LEF: 839 pins match the netlist's ports
+    [views] pass sru_slow.lib: arcs on 724 pins, none missing
+    [views] pass sru_fast.lib: arcs on 724 pins, none missing
+    [views] pass GDS cell sru, 463.212 x 94.23 um, labels on all 839 ports
+    [views] pass func slow setup +29.7 ps, sign-off +29.7 ps, off -0.0 ps (limit 10)
+    [views] pass func fast hold +9.2 ps, sign-off +9.2 ps, off +0.0 ps (limit 10)
+    [views] pass shift slow hold +30.9 ps, sign-off +29.1 ps, off +1.8 ps (limit 10)
+    [views] pass mbist slow setup +30.8 ps, sign-off +29.7 ps, off +1.0 ps (limit 10)
+    [views] PASS
+
+All twelve mode and corner figures passed; the largest offset is again 1.8 ps, in shift hold at
+SS. Each Liberty model is written in a session with its own corner alone. ``make
+check-views-fault`` was not run again on these views.

@@ -33,8 +33,9 @@ Open:
   still to come (record `allocator-margin`).
 - No release yet: `signoff run --release` and `make signoff` in a fresh clone were not run on
   this layout, so there is no release 1.0 and no release record.
-- The hand-off views were rebuilt from this layout; their read-back (`make check-views`) is
-  reported in `runs/handoff-views.rst` only as far as it ran.
+- The hand-off views were rebuilt from this layout and `make check-views` passed against this
+  run's report, every mode and corner within 1.8 ps of sign-off (`runs/handoff-views.rst`); the
+  release record with their sizes and checksums is still to come.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
