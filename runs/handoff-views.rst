@@ -128,4 +128,10 @@ back against the report of that layout's whole sign-off run (SIGNOFF PASS, recor
 
 All twelve mode and corner figures passed; the largest offset is again 1.8 ps, in shift hold at
 SS. Each Liberty model is written in a session with its own corner alone. ``make
-check-views-fault`` was not run again on these views.
+check-views-fault`` then refused the damaged copy of these views (the slow corner's functional
+constraints under the fast name, and an abstract without ``scan_out[7]``)::
+
+    [views] FAIL func fast setup +40.5 ps, sign-off +233.4 ps, off -192.9 ps (limit 10)
+    [views] FAIL func fast hold -110.8 ps, sign-off +9.2 ps, off -119.9 ps (limit 10)
+    [views] FAIL: 4 findings
+    PASS: the read-back refused both damaged views
