@@ -66,6 +66,7 @@ named in `tools/README.rst` for synthesis, place and route, simulation and equiv
 | `make gds views` | Clock tree, routing, ECO, final netlist and DEF, GDS, LEF, Liberty, SPEF and SDC in `build/final` |
 | `make check-views` | Reads every hand-off view back and compares its slack with the sign-off run |
 | `make checks clock-report` | Scan shift, four-state reset, Vt share, floorplan, allocator slack and clock tree |
+| `make check-allocator-early` | The allocator round trip on the synthesized netlist and the first placement (DR-12); fails at placement, a listed miss |
 | `make model` | The Murphi models of the lookup protocol (outside CI) |
 
 Make `build` a link to a folder of your own before the first run. The documents in `doc/` are
