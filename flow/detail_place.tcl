@@ -12,6 +12,24 @@ global_connect
 # Repair slew, capacitance and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
+
+# The allocator round trip keeps at least 100 ps of setup slack at SS (design
+# review DR-12). Placement repairs no other setup, since clock trees and
+# routing change every path after it; these paths alone are bounded here by
+# the clock period less the review's slack and repaired to that bound, the
+# same bound as the ECO on the routed database. The bound is removed again
+# before the figures are reported, so they are against the mode's constraints.
+set allocator_slack_ps 100
+set allocator_through [get_pins -hierarchical u_lookup.u_banks.u_allocator*]
+set core_period [get_property [get_clocks $::env(CTS_CORE_CLOCK)] period]
+set_max_delay [expr {$core_period - $allocator_slack_ps}] \
+  -from [all_registers -clock_pins] -through $allocator_through
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+unset_path_exceptions -setup -from [all_registers -clock_pins] -through $allocator_through
+report_figure placed_allocator_slack_ps [format %.1f [get_property \
+  [find_timing_paths -from [all_registers -clock_pins] -through $allocator_through -sort_by_slack] \
+  slack]]
+
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -9,8 +9,28 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Each marker in the congestion report is one gcell edge over its capacity.
+# A route that ends clean stores no markers and writes those of an earlier
+# route into its report (GRT-1279), so the markers and the report are
+# cleared before each route that is counted.
 set congestion_file $::env(REPORTS_DIR)/congestion.rpt
-file delete -force $congestion_file
+proc clear_route_markers {file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL" && $category ne ""} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $file
+}
+proc route_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+clear_route_markers $congestion_file
 global_route -congestion_iterations $::env(GRT_ITERATIONS) \
   -congestion_report_file $congestion_file -verbose
 
@@ -20,8 +40,20 @@ report_corner_figures global_route_first
 global_route -start_incremental
 repair_both_corners $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+clear_route_markers $congestion_file
 global_route -end_incremental
 check_placement -verbose
+
+# Where the incremental passes leave edges over capacity around the repair's
+# new cells, route every net again on the repaired netlist, so that detailed
+# routing starts with no overflow.
+set incremental_overflow [route_overflow $congestion_file]
+report_figure global_route_incremental_overflow $incremental_overflow
+if {$incremental_overflow > 0} {
+  clear_route_markers $congestion_file
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $congestion_file -verbose
+}
 
 estimate_parasitics -global_routing
 report_corner_figures global_route
@@ -32,17 +64,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_wire_length -summary -global_route
 
 # Count the overflow left by the router
-# Each marker in the congestion report is one gcell edge over its capacity.
-set overflow 0
-if {[file exists $congestion_file]} {
-  set stream [open $congestion_file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^violation type:} $line]} {
-      incr overflow
-    }
-  }
-  close $stream
-}
+set overflow [route_overflow $congestion_file]
 report_figure global_route_overflow $overflow
 
 # Count the wires that cross the centre of the strip, layer by layer
