@@ -56,11 +56,13 @@ export GDS_PIN_DATATYPE     = 251
 # The ECO extracts its own parasitics unless a folder of sign-off SPEF of this same
 # layout is named here.
 export SIGNOFF_PARASITICS  ?= none
-# The ECO repairs only failing ends, to these margins in ps. On the layout
-# of f8c5993 its timing read hold 0.6 ps better than the sign-off run and
-# setup 12 ps worse.
+# The ECO repairs failing setup ends to the setup margin, and hold ends
+# under the hold margin to it, in ps. On the layout of f8c5993 its timing
+# read setup 12 ps worse than the sign-off run; on that of 3053181 it read
+# hold up to 7.5 ps better, on four input ends that missed by 2.9 ps there
+# (29 ends are under 10 ps here).
 export ECO_SETUP_MARGIN    = 5
-export ECO_HOLD_MARGIN     = 3
+export ECO_HOLD_MARGIN     = 10
 export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
 PYTHON_EXE ?= python3

@@ -13,12 +13,12 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
-# The allocator round trip keeps at least 100 ps of setup slack at SS (design
-# review DR-12). Placement repairs no other setup, since clock trees and
-# routing change every path after it; these paths alone are bounded here by
-# the clock period less the review's slack and repaired to that bound, the
-# same bound as the ECO on the routed database. The bound is removed again
-# before the figures are reported, so they are against the mode's constraints.
+# The allocator round trip keeps at least 100 ps of setup slack at SS from
+# the first placement on (design review DR-12). Setup is repaired here with
+# ideal clocks: the paths through the allocator to the clock period less the
+# review's slack, the same bound as the ECO on the routed database, and all
+# other ends to zero slack. The bound is removed again before the figures
+# are reported, so they are against the layout flow's constraints.
 set allocator_slack_ps 100
 set allocator_through [get_pins -hierarchical u_lookup.u_banks.u_allocator*]
 set core_period [get_property [get_clocks $::env(CTS_CORE_CLOCK)] period]

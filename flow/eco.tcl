@@ -56,15 +56,17 @@ foreach net [$block getNets] {
 }
 
 # Repair only what fails, up to the ECO's own margins
-# The margins cover the gap between this timing and the sign-off run's,
-# so ends that already pass are left as they are.
+# Setup is repaired where an end fails here. Hold is repaired on the ends
+# under the hold margin, since this timing has read hold up to 7.5 ps better
+# than the sign-off run on input ends behind the lanes' clock gates; ends
+# over the margins are left as they are.
 remove_fillers
 global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
