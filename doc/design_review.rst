@@ -96,10 +96,12 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
    * - DR-12
      - The allocator round trip with a carry chain after the flags misses by about 37 ps at LVT.
      - high
-     - Precomputed counter sums, thermometer counts and one-hot selects.
-     - ``make check-allocator`` on the sign-off layout at SS (``allocator-margin``);
-       ``make check-allocator-early`` on the synthesized netlist (159.4 ps, passes) and the
-       first placement (53.1 ps, fails: a listed miss, ``allocator-margin``)
+     - Precomputed counter sums, thermometer counts and one-hot selects; setup repair to the
+       review's margin on these paths at placement and in the ECO.
+     - ``make check-allocator`` on the sign-off layout at SS (``allocator-margin``,
+       ``placement-repair``); ``make check-allocator-early`` on the synthesized netlist
+       (159.4 ps, passes) and the first placement (135.6 ps, passes, ``placement-repair``;
+       53.1 ps before the placement repair)
    * - R2-1
      - A short chunk's scatter overwrites the CSR memory while the previous chunk's columns
        wait behind a stalled ``m_csr``.

@@ -163,10 +163,20 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
    * - ``allocator-margin`` (placement trial)
      - 91e37c3, scratch
      - placement
-     - +42.1 (ideal)
+     - +42.1 (ideal; read with the allocator bound in place, see ``placement-repair``)
      - 0
      -
      -
      -
      - 55,220
+     -
+   * - ``placement-repair`` (stopped)
+     - 3053181
+     - sign-off (stopped, hold FAIL)
+     - +51.1
+     - 0
+     - -2.9
+     - 0 edges
+     - not run
+     - 63,035
      -

@@ -61,8 +61,9 @@ It found 4,148 failing ends (ideal clocks, the flow's constraints), removed 1,08
 inserted 765 and resized 7,050 cells. The first placement then read 142.1 ps on the allocator
 (``room[3]`` to ``count[4]``), the worst slack of the design +42.1 ps against -100.4 ps, 55,220
 cells against 55,542, and SLVT 3.1% against 2.9%. It was not taken further: the layout built
-from it would need a whole sign-off run of its own, which did not fit this round. It is the
-next change to the flow.
+from it would need a whole sign-off run of its own, which did not fit this round. The
+change went into the flow afterwards (record ``placement-repair``), where the +42.1 ps above
+turned out to be read with the allocator bound still in place.
 
 The whole sign-off run
 ----------------------
