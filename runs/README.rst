@@ -180,3 +180,13 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - not run
      - 63,035
      -
+   * - ``placement-repair``
+     - aaa1cee
+     - sign-off (PASS)
+     - +51.1
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,914
+     - 11,481

@@ -133,3 +133,81 @@ the new layout (8 minutes)::
     PASS  slack        63 of 63 items passed
 
 with setup +51.1 ps (func, SS) and hold +8.8 ps (FF).
+
+The whole sign-off run of aaa1cee
+---------------------------------
+
+``signoff run signoff/sru.toml --record -j 12`` on the layout built from aaa1cee ran in 68
+minutes; ``make checks clock-report CLOCK_REPORT_STAGE=eco`` ran beside it on three threads::
+
+    PASS  slack        63 of 63 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    SIGNOFF PASS sru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table:: Figures of this run (``runs/signoff.csv``), against the run of 953eec8
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - aaa1cee
+     - 953eec8
+     - Bar
+   * - Setup slack, worst mode and corner (func, SS)
+     - +51.1 ps
+     - +29.7 ps
+     - 0
+   * - Hold slack, worst (FF)
+     - +8.8 ps
+     - +9.2 ps
+     - 0
+   * - Port registers from the mean clock arrival at SS
+     - 39.2 ps
+     - 37.7 ps
+     - 50 ps
+   * - Clock-pin slew at TT
+     - 27.8 ps
+     - 28.4 ps
+     - 60 ps
+   * - Static drop, VDD / VSS, at virus power (estimate)
+     - 1.79% / 1.97%
+     - 1.79% / 1.98%
+     - 2.4%
+   * - The same at 1.25 times that power, scaled (estimate)
+     - 2.23% / 2.47%
+     - 2.24% / 2.47%
+     - 3%
+   * - Power on the window over inserting lookup (estimate)
+     - 133.7 mW
+     - 134.3 mW
+     -
+   * - Mutants caught, all / control
+     - 93.3% / 85.0%
+     - 93.3% / 85.0%
+     - 85% / 70%
+   * - Line and branch coverage
+     - 97.6% / 96.5%
+     - 97.6% / 96.5%
+     - 90%
+   * - Standard-cell area, placed cells
+     - 11,481 um2, 63,914
+     - 11,402 um2, 63,096
+     -
+
+The worst drop on each rail is beside a degree bank, as before: VDD 12.5 mV at
+``bank[3].u_degree_ram``, VSS 13.8 mV at ``bank[0].u_degree_ram``.
+
+``make checks clock-report CLOCK_REPORT_STAGE=eco`` passed on the same layout: scan shift on 8
+of 8 chains and the broken-chain fault, four-state reset on RTL and netlist and its fault, SLVT
+2.0% after synthesis and 9.6% in the final netlist (limit 25%), the floorplan check, the
+allocator at 147.9 ps at the final stage (``count[3]`` to ``bank[7]`` ``wd_in``), and the
+clock report: slice taps within 9.3 ps at SS and 7.1 ps at FF (18.1 and 14.6 ps on 953eec8),
+port registers within 38.1 ps of the mean at SS. ``make check-allocator-placed`` read 135.6 ps
+on this placement, so nothing stands in ``signoff/pending``.
+
+The virus power is 0.6 mW lower than on 953eec8 with 818 more placed cells (744 of them the
+ECO's hold buffers); the difference was not broken down by cause.

@@ -9,49 +9,45 @@ through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 
 ![Routed design](doc/figures/sru_routed_small.png)
 
-*Routed design built from commit 953eec8, the layout signed off in record `allocator-margin`: the eight hash banks in the upper row, the staging,
+*Routed design built from commit aaa1cee, the layout signed off in record `placement-repair`: the eight hash banks in the upper row, the staging,
 degree and CSR memories in the lower row, lanes to the north, back end to the south, clock,
 APB and TAP in the west block.*
 
 ## Status
 
-The whole run of `signoff` on the layout built from commit 953eec8 (RTL frozen at 372912f)
+The whole run of `signoff` on the layout built from commit aaa1cee (RTL frozen at 372912f)
 ended **SIGNOFF PASS**: 29 checks passed, none of its checks open, and frozen, antenna, rebuilt, levels and
-record had nothing to judge (record `allocator-margin`, figures in `runs/signoff.csv`).
+record had nothing to judge (record `placement-repair`, figures in `runs/signoff.csv`).
 `make checks clock-report` passed on that layout: scan shift on 8 of 8 chains, four-state
-reset, Vt share (SLVT 7.7%), floorplan, the allocator round trip at 125.2 ps against the
-100 ps of DR-12, the clock tree, and each of their faults. Figures of the SRAMs' power and
+reset, Vt share (SLVT 9.6%), floorplan, the allocator round trip at 147.9 ps against the
+100 ps of DR-12, the clock tree, and each of their faults. `make check-allocator-placed` reads
+135.6 ps at the first placement, so `signoff/pending` is empty. Figures of the SRAMs' power and
 timing rest on their stated full-rate power and typical-only views, so power and IR drop are
 estimates.
 
 Open:
 
-- DR-12 also asks for 100 ps on the allocator paths at the first placement, and
-  `make check-allocator-placed` reads 53.1 ps there (row `allocator_slack_placed` in
-  `signoff/pending`; the synthesized netlist has 159.4 ps). A scratch trial with setup repair at
-  placement under the same bound gave 142.1 ps; that flow change and its own whole run are
-  still to come (record `allocator-margin`).
-- No release yet: `signoff run --release` and `make signoff` in a fresh clone were not run on
-  this layout, so there is no release 1.0 and no release record.
-- The hand-off views were rebuilt from this layout and `make check-views` passed against this
-  run's report, every mode and corner within 1.8 ps of sign-off (`runs/handoff-views.rst`); the
-  release record with their sizes and checksums is still to come.
+- No release yet: the release run of aaa1cee (`make signoff SIGNOFF_FLAGS=--release` in a
+  fresh clone with an empty build folder) had not ended at this commit, and there is no
+  release record.
+- The hand-off views in `runs/handoff-views.rst` were read back on the layout of 953eec8; those
+  of aaa1cee are built and read back by `make signoff` in the fresh clone.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +29.7 ps | `allocator-margin` |
-| Hold | at FF, 8 ps | +9.2 ps | `allocator-margin` |
-| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `allocator-margin` |
-| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 37.7 ps of the mean arrival at SS | `allocator-margin` |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.79% VDD, 1.98% VSS at 1x (2.24%, 2.47% at 1.25x), estimate | `allocator-margin` |
-| Power, virus window over inserting lookup | | 134.3 mW, estimate | `allocator-margin` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +51.1 ps | `placement-repair` |
+| Hold | at FF, 8 ps | +8.8 ps | `placement-repair` |
+| Modes func, shift, mbist | closed | all closed at SS, TT and FF | `placement-repair` |
+| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 39.2 ps of the mean arrival at SS | `placement-repair` |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.79% VDD, 1.97% VSS at 1x (2.23%, 2.47% at 1.25x), estimate | `placement-repair` |
+| Power, virus window over inserting lookup | | 133.7 mW, estimate | `placement-repair` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.908 over a chunk, 1.769 from 1,434 to 1,536 nodes | bench `throughput` |
-| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | `allocator-margin` (goals) |
-| Global-route overflow | none before detailed routing | 0 edges | `route-overflow` |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | `allocator-margin` |
-| Coverage | 90% lines and branches | 97.6%, 96.5% | `allocator-margin` |
-| DRC, LVS, routing | clean | clean | `allocator-margin` |
-| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | `allocator-margin` (faults) |
+| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | `placement-repair` (goals) |
+| Global-route overflow | none before detailed routing | 0 edges | `route-overflow`, `placement-repair` |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | `placement-repair` |
+| Coverage | 90% lines and branches | 97.6%, 96.5% | `placement-repair` |
+| DRC, LVS, routing | clean | clean | `placement-repair` |
+| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | `placement-repair` (faults) |
 
 ## Using the repository
 
@@ -66,7 +62,7 @@ named in `tools/README.rst` for synthesis, place and route, simulation and equiv
 | `make gds views` | Clock tree, routing, ECO, final netlist and DEF, GDS, LEF, Liberty, SPEF and SDC in `build/final` |
 | `make check-views` | Reads every hand-off view back and compares its slack with the sign-off run |
 | `make checks clock-report` | Scan shift, four-state reset, Vt share, floorplan, allocator slack and clock tree |
-| `make check-allocator-early` | The allocator round trip on the synthesized netlist and the first placement (DR-12); fails at placement, a listed miss |
+| `make check-allocator-early` | The allocator round trip on the synthesized netlist and the first placement (DR-12) |
 | `make model` | The Murphi models of the lookup protocol (outside CI) |
 
 Make `build` a link to a folder of your own before the first run. The documents in `doc/` are
