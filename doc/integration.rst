@@ -8,10 +8,11 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-Figures name the run that gave them. ``views`` is ``make views check-views`` on the present
-layout (commit 1aa38c3), and ``slack`` the sign-off command's slack check on the same DEF, both
-recorded in ``handoff-views`` under ``runs/``. ``final-signoff`` is the last whole sign-off run,
-on the layout of commit f8c5993.
+This guide describes release 1.0, the layout built from commit aaa1cee. Its figures come from
+the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
+an empty build folder: the whole sign-off run with the release bars, the project's own checks
+(``make checks clock-report``) and ``make views check-views``, recorded in ``release-1.0``
+under ``runs/``.
 
 Placement
 ---------
@@ -116,7 +117,7 @@ The three clocks are asynchronous to each other, and every crossing between them
 the block. Each enters on the west edge. ``clk`` then runs on an unloaded spine to the centre
 of the strip and a balanced tree to the eight slices.
 
-.. list-table:: Clock arrival at the block's registers (``views``)
+.. list-table:: Clock arrival at the block's registers (``make views`` in the release run)
    :header-rows: 1
    :widths: 10 14 14 16 14 16
 
@@ -128,29 +129,29 @@ of the strip and a balanced tree to the eight slices.
      - Budget reference at FF
    * - ``clk``
      - 1 ns, 10 ns in shift
-     - 476.1 ps
-     - 440.5 to 511.7 ps
-     - 298.8 ps
-     - 277.6 to 319.9 ps
+     - 467.8 ps
+     - 433.1 to 502.5 ps
+     - 294.9 ps
+     - 274.7 to 315.0 ps
    * - ``pclk``
      - 10 ns
-     - 129.2 ps
-     - 118.9 to 139.5 ps
-     - 76.9 ps
-     - 71.3 to 82.5 ps
+     - 155.2 ps
+     - 142.8 to 167.6 ps
+     - 91.2 ps
+     - 84.7 to 97.8 ps
    * - ``tck``
      - 40 ns
-     - 139.5 ps
-     - 129.2 to 149.7 ps
-     - 83.6 ps
-     - 77.7 to 89.4 ps
+     - 129.1 ps
+     - 119.1 to 139.2 ps
+     - 80.2 ps
+     - 74.5 to 85.8 ps
 
 The mean is taken over every register that the clock reaches, without the SRAMs and clock
 gates, in the functional mode. The port budgets count from the register nearest that mean,
 whose early and late arrival (with the 5% derate) are the reference columns. The ``clk``
-registers lie between 419 and 516 ps at SS and between 263 and 331 ps at FF, the eight slice
-taps within 18.1 ps of each other, and the registers on port paths within 38.6 ps of the mean
-(``make clock-report`` on the present layout, with the router's own extraction). Sign-off uses
+registers lie between 422 and 509 ps at SS and between 261 and 323 ps at FF, the eight slice
+taps within 9.3 ps of each other, and the registers on port paths within 38.1 ps of the mean
+(``make clock-report`` in the release run, with the router's own extraction). Sign-off uses
 30 ps of setup and 8 ps of hold uncertainty on every clock, with 5% on-chip variation and 10%
 on the SRAMs' own delays.
 
@@ -238,7 +239,7 @@ and released. Run it through the TAP as follows.
    addresses), and with the settle windows on both sides (1,023 cycles each) and the sweep that
    clears the tables afterwards a run on an idle core takes about 22,900 cycles, 23 us at
    1 GHz. The RTL testbench passed a run in 29.0 us from the request, polling every 2 us
-   (``final-signoff``).
+   (release run).
 3. Load MBIST_STATUS and capture its 18 bits until done is 1 and busy is 0. Pass is 1 when no
    fail flag is set. Flag 4+i is hash bank i (0 to 7), flag 12 the staging memory, flag 13 the
    CSR memory and flags 14 to 17 the degree banks 0 to 3.
@@ -247,14 +248,14 @@ and released. Run it through the TAP as follows.
 Clearing the request during a run aborts it, and ``trst_n`` or ``rst_n`` does the same. The
 block then clears its memories and reports done with aborted set. The status also shows in the
 APB ``STATUS`` register (BIST_BUSY). The final netlist passes BIST in the gate-level runs of
-``final-signoff``.
+the release run.
 
 Scan
 ----
 
 The block has eight chains, stitched by location. The TAP's flops are on none of them.
 
-.. list-table:: Chains of the present layout
+.. list-table:: Chains of release 1.0
    :header-rows: 1
    :widths: 16 26 14 14
 
@@ -294,24 +295,45 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power; sign-off run of the layout of 953eec8, record ``allocator-margin``)
+.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power; release run)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power of one copy
-     - 134.3 mW at TT, estimate
+     - 133.7 mW at TT, estimate
    * - Power of sixteen copies
-     - 2.15 W at TT, estimate
+     - 2.14 W at TT, estimate
    * - Static drop on VDD and VSS at that power
-     - 1.79% and 1.98% of 0.7 V, estimate
+     - 1.79% and 1.97% of 0.7 V, estimate
    * - Static drop on VDD and VSS at 1.25 times that power
-     - 2.24% and 2.47%, scaled from the line above, estimate
+     - 2.23% and 2.47%, scaled from the line above, estimate
 
-The 14 SRAMs add 56 mW to each copy at their stated figures. SLVT cells make up 7.7% of the
-final cells (4,879 of 63,082), against at most 25%, which keeps the leakage of sixteen copies
-down (``make check-vt-layout`` on the present layout).
+The drop was brought under the limit at its cause, the supply of the degree banks in the
+middle of the memory row: wider M8 and M9 meshes carry the current from the bumps, and M7
+straps of their own cover the degree banks. The maps below show the drop before that work (the
+grid of commit 0caabf6, 3.18% on VDD and 3.15% on VSS at 1x, records ``power-virus-window`` and
+``ir-hot-spot``) and in release 1.0 (the whole run of commit aaa1cee, record
+``placement-repair``), under the same power-virus window. All four maps share one scale from 0
+to 24 mV with the 2.4% limit of 16.8 mV marked, draw the rail's bumps as white squares and mark
+the worst point with a magenta cross. They are estimates, as every IR figure here.
+
+.. image:: figures/ir_vdd_before.png
+   :width: 100%
+
+.. image:: figures/ir_vdd_after.png
+   :width: 100%
+
+.. image:: figures/ir_vss_before.png
+   :width: 100%
+
+.. image:: figures/ir_vss_after.png
+   :width: 100%
+
+The 14 SRAMs add 56 mW to each copy at their stated figures. SLVT cells make up 9.6% of the
+final cells (6,122 of 63,914), against at most 25%, which keeps the leakage of sixteen copies
+down (``make check-vt-layout`` in the release run).
 
 Keep-outs and routing layers
 ----------------------------
@@ -374,7 +396,7 @@ under the original constraints. ``make check-views-fault`` repeats the read-back
 copy, whose fast functional constraints are the slow corner's and whose abstract lacks
 ``scan_out[7]``, and passes only when both faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (``views``, ``slack``)
+.. list-table:: Read-back against sign-off, worst slack in ps (release run)
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -386,40 +408,40 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - Hold, sign-off
    * - func
      - SS
-     - +30.6
-     - +30.6
-     - +29.1
-     - +29.1
+     - +51.1
+     - +51.1
+     - +34.0
+     - +34.0
    * - func
      - FF
-     - +233.2
-     - +233.2
-     - +9.2
-     - +9.2
+     - +269.8
+     - +269.8
+     - +8.8
+     - +8.8
    * - shift
      - SS
-     - +222.9
-     - +222.9
-     - +30.9
-     - +29.1
+     - +228.2
+     - +228.2
+     - +36.1
+     - +34.0
    * - shift
      - FF
-     - +433.4
-     - +433.4
-     - +9.9
-     - +9.2
+     - +416.3
+     - +416.3
+     - +7.0
+     - +8.8
    * - mbist
      - SS
-     - +30.9
-     - +30.6
-     - +29.1
-     - +29.1
+     - +94.7
+     - +94.7
+     - +34.0
+     - +34.0
    * - mbist
      - FF
-     - +233.6
-     - +233.2
-     - +9.2
-     - +9.2
+     - +269.9
+     - +269.8
+     - +8.8
+     - +8.8
 
 What was not checked
 --------------------
@@ -429,5 +451,6 @@ What was not checked
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.
-- The DRC deck of the kit ran on 94 of the 470 windows of the die (``final-signoff``).
-- Five mutants of the testbench survive (``final-signoff``), so the block is not signed off.
+- The DRC deck of the kit ran on 94 of the 470 windows of the die (release run).
+- Two of the 30 mutants drawn over all modules and three of the 20 in control logic survive the
+  testbench (release run), within the bars of 85% and 70%.

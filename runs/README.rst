@@ -190,3 +190,23 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,914
      - 11,481
+   * - ``release-1.0`` (first attempt)
+     - aaa1cee, fresh clone
+     - release (FAIL: record)
+     - +51.1
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,914
+     - 11,481
+   * - ``release-1.0``
+     - 76061a4, fresh clone
+     - release (PASS)
+     - +51.1
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,914
+     - 11,481

@@ -48,7 +48,8 @@ work. The verdict::
 
 Setup fell from +56.9 ps on the f8c5993 layout to +30.6 ps, and hold from +12.9 to +9.2 ps,
 since the repairs now add fewer cells and the ECO pads only failing ends. The IR maps of this
-run are ``doc/figures/ir_vdd_after.png`` and ``ir_vss_after.png``.
+run were drawn as ``doc/figures/ir_vdd_after.png`` and ``ir_vss_after.png``; those files now hold
+the maps of the released layout (record ``placement-repair``).
 
 ``make checks`` then passed the scan shift, four-state reset, Vt share and floorplan checks and
 their faults, and failed one: ``FAIL: allocator slack 89.9 ps, at least 100 ps`` (DR-12), where

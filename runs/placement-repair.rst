@@ -1,5 +1,5 @@
 Allocator margin at placement, and the layout that carries it
-===========================================================
+=============================================================
 
 DR-12 asks for 100 ps of setup slack at SS on the allocator round trip at the first placement
 too. On the layout of 953eec8 ``make check-allocator-placed`` read 53.1 ps there (record
@@ -211,3 +211,6 @@ on this placement, so nothing stands in ``signoff/pending``.
 
 The virus power is 0.6 mW lower than on 953eec8 with 818 more placed cells (744 of them the
 ECO's hold buffers); the difference was not broken down by cause.
+
+``make ir-maps IR_MAP_NAME=after`` redrew ``doc/figures/ir_vdd_after.png`` and
+``ir_vss_after.png`` from this run (scale 0 to 24 mV, 9 bumps of each rail).

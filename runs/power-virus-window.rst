@@ -104,7 +104,8 @@ current from the bumps, 45 um away, to the centre of the memory row; the straps 
 run from each bank pin to an M7 via.
 
 The maps ``doc/figures/ir_vdd_before.png`` and ``ir_vss_before.png`` come from the 0caabf6
-trial, ``ir_vdd_after.png`` and ``ir_vss_after.png`` from the final sign-off run. All use one
+trial, ``ir_vdd_after.png`` and ``ir_vss_after.png`` from the whole run of the released layout
+(commit aaa1cee, record ``placement-repair``; first drawn from the final sign-off run). All use one
 scale from 0 to 24 mV with the limit of 16.8 mV marked, draw the rail's bump pads as white
 squares, and mark the worst point with a magenta cross (``make ir-maps``).
 

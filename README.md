@@ -7,6 +7,12 @@ the node map and a CSR adjacency in local IDs on two more streams. It is one fla
 at 1.0 GHz with 49,335 synthesized cells and 14 SRAM macros, configured over APB and tested
 through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 
+**Release 1.0** is commit 76061a4, with the layout built from commit aaa1cee. Its release run,
+in a fresh clone with an empty build folder, ended **SIGNOFF PASS** under the release bars, and
+the project's own checks and the read-back of the hand-off views passed (record
+`runs/release-1.0.rst`). The views are listed there with their sizes and checksums, and
+`doc/integration.rst` is the guide for the chip team.
+
 ![Routed design](doc/figures/sru_routed_small.png)
 
 *Routed design built from commit aaa1cee, the layout signed off in record `placement-repair`: the eight hash banks in the upper row, the staging,
@@ -25,13 +31,20 @@ reset, Vt share (SLVT 9.6%), floorplan, the allocator round trip at 147.9 ps aga
 timing rest on their stated full-rate power and typical-only views, so power and IR drop are
 estimates.
 
-Open:
+Closed: every target below, DR-12 at all three stages, and release 1.0. Nothing stands in
+`signoff/pending`.
 
-- No release yet: the release run of aaa1cee (`make signoff SIGNOFF_FLAGS=--release` in a
-  fresh clone with an empty build folder) had not ended at this commit, and there is no
-  release record.
-- The hand-off views in `runs/handoff-views.rst` were read back on the layout of 953eec8; those
-  of aaa1cee are built and read back by `make signoff` in the fresh clone.
+Open, and not checked (details in `doc/integration.rst` and `runs/release-1.0.rst`):
+
+- Power and IR drop are estimates: the SRAMs have typical timing views only and no power of
+  their own beyond the stated full-rate figures, and the IR analysis is static.
+- The kit's DRC deck ran on 94 of the die's 470 windows in each whole run.
+- Two of the 30 mutants over all modules and three of the 20 in control logic survive, within
+  the bars (`runs/mutant-survivors.rst`).
+- The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
+
+The figures below come from the whole run of record `placement-repair` (layout of aaa1cee);
+the release run on the same layout gave the same figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -52,7 +65,9 @@ Open:
 ## Using the repository
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools
-named in `tools/README.rst` for synthesis, place and route, simulation and equivalence.
+named in `tools/README.rst` for synthesis, place and route, simulation and equivalence; that
+file gives their versions and which tool runs each step, and `tools/` holds everything that
+names them.
 
 | Command | What it does |
 | --- | --- |
