@@ -9,6 +9,8 @@ synth_command  = $(SYNTH) $(SYNTH_SCRIPT)
 PNR            = laypnr
 PNR_FLAGS      = -threads $(NUM_THREADS) -no_init -no_splash -exit
 pnr_command    = $(PNR) $(PNR_FLAGS) -log $(2) $(1)
+# The tree builder's own option for the slew that the leaves aim at
+export CTS_TOOL_ARGS = -max_slew $(CTS_LEAF_SLEW)
 
 # Pictures and the floorplan check read DEF in OpenROAD
 VIEWER         = openroad
