@@ -9,8 +9,12 @@ export CTS_CLOCK_GATE_PATTERN = ICG*
 export CTS_BUFFER_PATTERN   = BUF*
 export CTS_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_SPINE_STEP       = 60
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Trees are built of the LVT BUFx4 to BUFx8 to the slew limit at the slow
+# corner, 4/5 of the 60 ps allowed at the clock pins, not far under it.
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_LEAF_SLEW        = 48
 export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_GATED_ROOT_BUFFER = BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_MACRO_BUFFER     = BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 32
@@ -18,6 +22,14 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_APPLY_NDR        = root_only
 export CTS_HOLD_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN    = 10
+# Hold repair puts BUFx2 cells, about 10 ps each at FF and 2.5 times that at
+# SS, ahead of the first pin back from the end whose late paths keep this
+# floor with them.
+export HOLD_CELL            = BUFx2_ASAP7_75t_R
+export HOLD_CELL_FAST_PS    = 10
+export HOLD_CELL_SLOW_RATIO = 2.5
+export HOLD_BRANCH_SETUP_FLOOR = 30
+export HOLD_BRANCH_PASSES   = 3
 
 # Routing
 # Capacity cuts by layer for global routing; M6 keeps most of its tracks for
@@ -59,10 +71,18 @@ export SIGNOFF_PARASITICS  ?= none
 # The ECO repairs failing setup ends to the setup margin, and hold ends
 # under the hold margin to it, in ps. On the layout of f8c5993 its timing
 # read setup 12 ps worse than the sign-off run; on that of 3053181 it read
-# hold up to 7.5 ps better, on four input ends that missed by 2.9 ps there
-# (29 ends are under 10 ps here).
+# hold up to 7.5 ps better, on four input ends that missed by 2.9 ps there.
 export ECO_SETUP_MARGIN    = 5
 export ECO_HOLD_MARGIN     = 10
+# Threshold recovery: cells with setup slack over the floor and a guard
+# go one threshold up, the largest guard first. The floor leaves 10 ps over
+# the sign-off aim of 20 ps at SS for the difference between this timing
+# and the sign-off run's.
+export VT_SETUP_FLOOR      = 30
+export VT_GUARDS           = 60 30 10
+export VT_STEPS            = _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R
+export VT_HELD_CELLS       = ICG* TIE* $(PHYSICAL_CELL_PATTERNS)
+export VT_SUFFIX_PATTERN   = _ASAP7_75t_(SL|L|R)$$
 export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
 PYTHON_EXE ?= python3

@@ -33,10 +33,21 @@ proc read_routed_stage {name} {
 }
 
 # Repair setup and hold at both corners
+# Hold is repaired on the branches first; the repair of the router's own
+# takes what is left under 0.
 proc repair_both_corners {hold_margin} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
+}
+
+proc repair_hold {margin} {
+  set added [repair_hold_on_branches $margin $::env(HOLD_BRANCH_SETUP_FLOOR) \
+    $::env(HOLD_CELL) $::env(HOLD_BRANCH_PASSES)]
+  report_figure hold_branch_cells $added
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 0
+  }
 }
 
 # Report setup and hold slack at each corner
@@ -75,4 +86,64 @@ proc clock_arrival {pin corner clock} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Repair hold at the fast corner on the branch that has setup slack
+# For each end under the margin, the worst hold path is walked back from
+# its end. Delay cells go in front of the first input pin whose late paths
+# keep the setup floor with the delay added at the slow corner, so that a
+# short branch gets the delay ahead of the point where it meets a late
+# path. Returns the number of cells added.
+proc repair_hold_on_branches {margin floor cell passes} {
+  set added 0
+  set per_cell_ps $::env(HOLD_CELL_FAST_PS)
+  set slow_ratio $::env(HOLD_CELL_SLOW_RATIO)
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max [expr {$margin - 0.05}] -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set placed 0
+    set unplaced 0
+    set done {}
+    foreach end $ends {
+      set need [expr {$margin - [get_property $end slack]}]
+      set count [expr {int(ceil($need / $per_cell_ps))}]
+      set chosen ""
+      # Points at ports have no pin
+      set pins {}
+      foreach point [lrange [get_property $end points] 1 end] {
+        if {![catch {get_property $point pin} pin] && [get_pins -quiet $pin] ne ""} {
+          lappend pins $pin
+        }
+      }
+      for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup - $slow_ratio * $count * $per_cell_ps >= $floor} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq "" || [dict exists $done [get_full_name $chosen]]} {
+        incr unplaced
+        continue
+      }
+      dict set done [get_full_name $chosen] 1
+      set load $chosen
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+          -buffer_name hold_branch -net_name hold_branch]
+        set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction==input"]
+        incr added
+      }
+      incr placed
+    }
+    report_figure hold_branch_pass "$pass: [llength $ends] ends under [format %.1f $margin] ps, $placed repaired, $unplaced left, worst hold [format %.1f [worst_slack -min -corner fast]] ps"
+  }
+  return $added
 }

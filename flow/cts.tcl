@@ -21,6 +21,21 @@ proc is_clock_gate {inst} {
   return [string match $::env(CTS_CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]
 }
 
+# Buffers that drive clock nets
+proc clock_tree_buffers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match $::env(CTS_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
+      lappend found [[$driver getInst] getName]
+    }
+  }
+  return $found
+}
+
 # Collect a clock's nets and sinks from its port through the clock gates
 # Returns {nets gated_nets register_pins macro_pins}.
 proc clock_network {port} {
@@ -208,7 +223,8 @@ foreach net $trunk_nets {
 # Build the trees behind the clock gates first
 # A second call then builds the trees under the taps and of the slow
 # clocks, and takes the gated trees below it as they stand, so that it can
-# allow for their delay.
+# allow for their delay. A gated tree starts from a small buffer, since an
+# ICGx1 drives it and few of its trees hold over 100 registers.
 set gated_nets {}
 set upper_nets {}
 foreach port $::env(CTS_CLOCK_PORTS) {
@@ -221,16 +237,24 @@ foreach port $::env(CTS_CLOCK_PORTS) {
   }
 }
 set upper_nets [concat $upper_nets [lmap net $tap_nets {$net getName}]]
-foreach nets [list $gated_nets $upper_nets] {
+foreach nets [list $gated_nets $upper_nets] root [list $::env(CTS_GATED_ROOT_BUFFER) $::env(CTS_ROOT_BUFFER)] {
   if {![llength $nets]} {
     continue
   }
   clock_tree_synthesis -clk_nets $nets \
-    -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) -root_buf $root \
     -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -apply_ndr $::env(CTS_APPLY_NDR)
+    -apply_ndr $::env(CTS_APPLY_NDR) {*}$::env(CTS_TOOL_ARGS)
+
+  # Hold each built tree as it stands
+  # Left free, the second call balanced the gated trees by taking 1,779 of
+  # their buffers to BUFx12f SLVT, half of the block's standard-cell
+  # leakage, and later setup repair moved clock edges the same way.
+  set tree_buffers [clock_tree_buffers]
+  set_dont_touch $tree_buffers
+  report_figure tree_buffers [llength $tree_buffers]
 }
 
 # Find the leaf nets under a clock net, through the tree's buffers
@@ -341,6 +365,9 @@ foreach port $::env(CTS_CLOCK_PORTS) {
     report_figure clock_root_buffer $port
   }
 }
+
+# Hold the macro and root buffers as well
+set_dont_touch [clock_tree_buffers]
 
 # Take the port budgets against the built tree
 set_propagated_clock [all_clocks]

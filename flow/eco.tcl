@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 read_routed_stage final
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Time with the sign-off parasitics where they exist
 proc signoff_spef {corner} {
@@ -43,11 +44,17 @@ report_figure eco_allocator_slack_ps [format %.1f [expr {[get_property \
   slack] + $allocator_slack_ps}]]
 
 # Note where every cell stands and what it is
+# A change of threshold alone keeps the footprint, so cells are compared by
+# their name without the threshold's suffix.
+proc footprint {inst} {
+  regsub $::env(VT_SUFFIX_PATTERN) [[$inst getMaster] getName] {} name
+  return $name
+}
 set fillers [masters_matching $::env(FILL_CELL_PATTERNS)]
 set before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fillers} {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [footprint $inst]]
   }
 }
 set nets_before {}
@@ -66,16 +73,79 @@ repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
+
+# Recover threshold voltage by slack
+# Each round takes the cells with the most setup slack one threshold up,
+# SLVT to LVT and LVT to RVT, then takes back the swaps of that round on
+# cells left under the floor. The flavours share footprint and pins, so no
+# wire moves. Clock cells are held, since a slower clock buffer or gate
+# moves the clock of every register behind it.
+proc worst_pin_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
+proc higher_threshold {master} {
+  foreach {from to} $::env(VT_STEPS) {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+set vt_floor $::env(VT_SETUP_FLOOR)
+set vt_held [masters_matching $::env(VT_HELD_CELLS)]
+set vt_swaps {}
+foreach guard $::env(VT_GUARDS) {
+  set round {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || $master in $vt_held} {
+      continue
+    }
+    set higher [$db findMaster [higher_threshold $master]]
+    if {$higher eq "NULL" || [worst_pin_slack $inst] < $vt_floor + $guard} {
+      continue
+    }
+    lappend round [list $inst $master]
+    $inst swapMaster $higher
+  }
+  set taken_back 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set kept {}
+    foreach entry $round {
+      lassign $entry inst master
+      if {[worst_pin_slack $inst] < $vt_floor} {
+        $inst swapMaster [$db findMaster $master]
+        incr taken_back
+      } else {
+        lappend kept $entry
+      }
+    }
+    if {[llength $kept] == [llength $round]} {
+      break
+    }
+    set round $kept
+  }
+  lappend vt_swaps [llength $round]
+  report_figure eco_vt_round "guard $guard ps: [llength $round] swapped, $taken_back taken back, worst setup [format %.1f [worst_slack -max]] ps"
+}
+report_figure eco_vt_swaps [tcl::mathop::+ {*}$vt_swaps]
+report_corner_figures eco_vt
 
 # Legalize with the unchanged cells locked, so only new and resized ones move
+# A cell that changed threshold alone counts as unchanged.
 set locked {}
 foreach inst [$block getInsts] {
   set key [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
-      && [lindex [dict get $before $key] 1] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $key] 1] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,7 +159,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
   set key [$inst getName]
-  if {[dict exists $before $key] && [dict get $before $key] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $key] && [dict get $before $key] eq [list [$inst getLocation] [footprint $inst]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
