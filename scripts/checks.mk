@@ -124,6 +124,17 @@ cell-breakdown: $(BUILD_DIR)/eco.odb
 	done
 	cat $(REPORTS_DIR)/cell_breakdown.rpt
 
+# Power by kind of cell in a sign-off run
+# POWER_RUN_NAME names the run in the table's first line, and the table also
+# goes to POWER_BREAKDOWN_OUT when that is set.
+POWER_RUN      ?= build/signoff/sru
+POWER_RUN_NAME ?= $(POWER_RUN)
+POWER_BREAKDOWN_OUT ?=
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --limits signoff/sru.limits.toml \
+	  --name "$(POWER_RUN_NAME)" $(if $(POWER_BREAKDOWN_OUT),--out $(POWER_BREAKDOWN_OUT))
+
 # Power and IR of a trial layout built in its own folder, such as one with
 # another power grid; IR_TRIAL names the folder
 IR_TRIAL ?= build/ir_trial
