@@ -3,7 +3,8 @@ Bacolod-SRU design review
 
 The plan was reviewed twice before design work, against the requirements alone. A third review
 read the repository and its records after the first whole sign-off run, without running the
-flow, and gave R3-1 to R3-6. Each finding below was worked as a concrete failing case. The
+flow, and gave R3-1 to R3-6. A review of release 1.0, rebuilt from a fresh clone, gave R5-1 to
+R5-4. Each finding below was worked as a concrete failing case. The
 specification carries every fix, and the last column names the test or run that covers it.
 Test names are the testbench runs (``+test=NAME``), and runs are the records under ``runs/``.
 
@@ -196,3 +197,43 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
      - The markers are diagnosed in ``first-signoff``. ``tools/`` holds the installed-tools
        check. Each own check has a ``[[fault]]`` entry.
      - ``first-signoff``; sign-off check ``faults``
+   * - R5-1
+     - The integration notes gave 133.7 mW a copy and 2.14 W for sixteen beside 56 mW for the
+       SRAMs. Sign-off's figure counts the SRAM Liberty views' own power (50.6 mW on the
+       power-virus window, 22.1 mW of it in the degree banks) and then adds the stated
+       full-rate figures (56.0 mW), so the SRAMs count twice. With the stated figures alone a
+       copy draws 83.1 mW, 1.33 W for sixteen.
+     - medium
+     - The specification, the integration notes and the records give both figures with their
+       parts, per copy and for sixteen, and state that the IR analysis runs at the sign-off
+       figure, conservative by the Liberty part. The limits are unchanged.
+     - ``make power-breakdown``; ``release-1.0``, ``release-1.1``
+   * - R5-2
+     - The worst setup path of release 1.0 (``func``, SS, +51.1 ps) ran from a lane's request
+       to hash bank 0's ``addr_in[1]`` through three hold buffers (about 125 ps at SS) placed
+       after the gate where the lanes' requests and the bank's own sweep row merge. Only the
+       sweep row needs that delay: its flop is clocked 64 ps ahead of the SRAM at FF, and the
+       SRAM asks 50 ps of hold.
+     - medium
+     - Hold is repaired on the branch: delay cells go ahead of the first pin back from the end
+       whose late paths keep 30 ps of setup at SS with the delay added, so the sweep row's
+       branch takes them ahead of the merge.
+     - ``power-recovery``; worst paths in ``release-1.1``
+   * - R5-3
+     - The ECO's 10 ps hold margin added 744 hold buffers for 29 failing ends. The repair
+       padded every end under the margin, about 600 of them: 309 buffers on scan inputs, 173
+       on the edge-stream inputs into the lanes' first key registers, 33 ahead of SRAM pins.
+     - low
+     - The branch repair above gives each end under the margin the cells that it needs on its
+       own branch.
+     - ``power-recovery``; stage figure ``hold_branch_cells``
+   * - R5-4
+     - The scan stage leaves 100 flops off the chains (42 ``DFFHQNx1``, 58
+       ``DFFASRHQNx1``), and the integration notes named only the TAP's. The BIST status
+       synchronizers on ``tck``, six synchronizer first stages and the reset synchronizers
+       were not listed, nor what the scan test does not reach.
+     - low
+     - The integration notes list the four groups with their counts and reasons, and what
+       the scan test does not reach. The specification states the three rules.
+     - Scan stage figures ``sync_first_stages`` and ``unscanned_flops``; ``scan_shift`` on
+       8 of 8 chains

@@ -253,7 +253,7 @@ the release run.
 Scan
 ----
 
-The block has eight chains, stitched by location. The TAP's flops are on none of them.
+The block has eight chains, stitched by location, which hold 17,877 of its 17,977 flops.
 
 .. list-table:: Chains of release 1.0
    :header-rows: 1
@@ -283,6 +283,55 @@ cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 1
 through a buffer tree of three levels. In normal operation both pins must stay at 0, since the
 functional constraints hold them there.
 
+The other 100 flops are plain ``DFFHQNx1`` and ``DFFASRHQNx1`` cells, which the scan stage
+leaves off the chains (its figure ``unscanned_flops``). Flops on ``tck`` stay with the TAP. A
+synchronizer's first stage samples a signal of another clock domain, whose value at capture the
+test cannot predict. The kit has no scan flop with an asynchronous set or reset.
+
+.. list-table:: Flops off the chains (final netlist of release 1.0)
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - Group
+     - Instances
+     - Flops
+     - Reason
+   * - TAP
+     - ``u_tap``: state, instruction and its shift register, data shift register, run request,
+       ``tdo``
+     - 54
+     - On ``tck``, and reset asynchronously by ``trst_n``
+   * - BIST status synchronizers
+     - ``u_mbist.status_sync[0]`` to ``[17]``, both stages
+     - 36
+     - On ``tck``
+   * - Synchronizer first stages on ``clk`` and ``pclk``
+     - The five synchronizers of ``u_config_link`` and ``u_mbist.u_request_sync``
+     - 6
+     - First stage of a synchronizer
+   * - Reset synchronizers
+     - ``u_reset_core`` and ``u_reset_apb``, both stages
+     - 4
+     - Set asynchronously by ``rst_n`` or ``preset_n``
+
+The 58 flops of the TAP and the reset synchronizers are the ``DFFASRHQNx1`` cells, and the 42
+synchronizer flops are the ``DFFHQNx1`` cells. The scan test therefore does not reach the
+following:
+
+- The TAP's state machine, its instruction and data registers, the run request and the
+  ``tdo`` flop, with the logic that only feeds them.
+- The BIST status path from the status flops on ``clk`` through both synchronizer stages to
+  the TAP's data register.
+- The first stages of the six synchronizers on ``clk`` and ``pclk``, the logic in front of
+  them, and their connection to the second stages, which are on the chains.
+- The reset synchronizers' flops and the path through them, because ``scan_mode`` passes
+  ``rst_n`` and ``preset_n`` around them. Their release after two clock edges is not tested.
+- Faults on the data, set and clear pins of the 58 ``DFFASRHQNx1`` flops, which include the
+  branches of ``trst_n``, ``rst_n`` and ``preset_n`` into them.
+
+Reading IDCODE and a BIST run through the TAP exercise the TAP and the BIST crossings, but
+only as a function, not fault by fault.
+
 Power
 -----
 
@@ -295,17 +344,45 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power and drop (power virus, SRAMs at their stated full-rate power; release run)
+.. list-table:: Power on the power-virus window at TT (release run, estimates)
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Part
+     - One copy
+     - Sixteen copies
+   * - Standard cells (clock network 9.8 mW, registers 9.4 mW, combinational 7.9 mW)
+     - 27.1 mW
+     - 0.43 W
+   * - SRAMs at their stated full-rate figures
+     - 56.0 mW
+     - 0.90 W
+   * - Power of the block (the two lines above)
+     - 83.1 mW
+     - 1.33 W
+   * - SRAM Liberty views (22.9 mW in the hash banks, 22.1 mW in the degree banks, 5.6 mW in
+       the staging and CSR memories)
+     - 50.6 mW
+     - 0.81 W
+   * - Sign-off figure (all of the above)
+     - 133.7 mW
+     - 2.14 W
+
+The SRAM models carry no power that the block can rely on, so the power of a copy is that of
+its standard cells and the stated figures of its 14 SRAMs (4 mW for each hash bank, 6 mW for the
+staging and the CSR memory each, 3 mW for each degree bank), 83.1 mW. Budget your supply for
+that figure. Sign-off's power analysis also counts the internal and leakage power that the
+kit's Liberty views of the SRAMs hold, and adds the stated figures on top, so its figure of
+133.7 mW counts the SRAMs twice. The IR analysis below runs at the sign-off figure, which makes
+its drop conservative by the Liberty part of 50.6 mW. The drop at 83.1 mW was not analysed.
+
+.. list-table:: Static drop at the sign-off figure (release run)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - Power of one copy
-     - 133.7 mW at TT, estimate
-   * - Power of sixteen copies
-     - 2.14 W at TT, estimate
-   * - Static drop on VDD and VSS at that power
+   * - Static drop on VDD and VSS at 133.7 mW
      - 1.79% and 1.97% of 0.7 V, estimate
    * - Static drop on VDD and VSS at 1.25 times that power
      - 2.23% and 2.47%, scaled from the line above, estimate
@@ -331,9 +408,10 @@ the worst point with a magenta cross. They are estimates, as every IR figure her
 .. image:: figures/ir_vss_after.png
    :width: 100%
 
-The 14 SRAMs add 56 mW to each copy at their stated figures. SLVT cells make up 9.6% of the
-final cells (6,122 of 63,914), against at most 25%, which keeps the leakage of sixteen copies
-down (``make check-vt-layout`` in the release run).
+SLVT cells make up 9.6% of the final cells (6,122 of 63,914), against at most 25%, which keeps
+the leakage of sixteen copies down (``make check-vt-layout`` in the release run). The standard
+cells of a copy leak 0.264 mW, 4.2 mW for sixteen. The sign-off figure holds 2.068 mW of
+leakage, the other 1.805 mW of it in the SRAM Liberty views.
 
 Keep-outs and routing layers
 ----------------------------
@@ -446,8 +524,9 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
 What was not checked
 --------------------
 
-- The SRAMs have typical timing views only, derated by 10% at both corners, and no power, so
-  every power and IR figure is an estimate. The GDS holds no layout of them.
+- The SRAMs have typical timing views only, derated by 10% at both corners, and their power is
+  the stated full-rate figure, so every power and IR figure is an estimate. The GDS holds no
+  layout of them.
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.

@@ -408,8 +408,11 @@ Scan
 ~~~~
 
 Scan uses eight chains, seven on ``clk`` and one on ``pclk``, stitched by location after the
-first global placement. The TAP is not scanned, and no chain ends on the first stage of a
-synchronizer. In ``shift`` mode ``clk`` and ``pclk`` run at 10 ns.
+first global placement. Every flop on ``clk`` or ``pclk`` is a scan flop except the first stage
+of each synchronizer and the two stages of each reset synchronizer, whose asynchronous set has
+no scan twin in the kit. The TAP and the synchronizers that bring the BIST status to it run on
+``tck`` and are not scanned. The integration notes (section Scan) list these flops and what the
+scan test therefore does not reach. In ``shift`` mode ``clk`` and ``pclk`` run at 10 ns.
 
 Modes
 ~~~~~
@@ -600,9 +603,41 @@ so this bound also holds for each bank alone.
      - ``virus_bank_busy_share``
      - 0.992
 
-The SRAM models carry no power, so the macros add 4 mW for each
-``fakeram_256x64``, 6 mW for each ``fakeram7_2048x39`` and 3 mW for each
-``fakeregfile_128x64`` at full rate, and every power and IR figure is an estimate.
+The SRAM models carry no power that the block can rely on, so each macro draws 4 mW for a
+``fakeram_256x64``, 6 mW for a ``fakeram7_2048x39`` and 3 mW for a ``fakeregfile_128x64`` at
+full rate, 56.0 mW for the 14, and every power and IR figure is an estimate. The power of the
+block is that of its standard cells and these figures. The kit's Liberty views of the macros
+still hold internal and leakage power, and sign-off's power analysis counts it and then adds
+the stated figure to each instance. Its figure (``power_mw``) therefore counts the SRAMs twice,
+and ``macro_power_mw`` is the sum of both parts.
+
+.. list-table:: Power on the power-virus window at TT (release 1.0 sign-off run, commit 76061a4 on the layout of aaa1cee)
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Part
+     - One copy
+     - Sixteen copies
+   * - Standard cells (clock network 9.8 mW, registers 9.4 mW, combinational 7.9 mW)
+     - 27.1 mW
+     - 0.43 W
+   * - SRAMs at the stated figures
+     - 56.0 mW
+     - 0.90 W
+   * - Power of the block (the two lines above)
+     - 83.1 mW
+     - 1.33 W
+   * - SRAM Liberty views (22.9 mW in the hash banks, 22.1 mW in the degree banks, 5.6 mW in
+       the staging and CSR memories)
+     - 50.6 mW
+     - 0.81 W
+   * - Sign-off figure (``power_mw``, all of the above)
+     - 133.7 mW
+     - 2.14 W
+
+Of the sign-off figure, 2.068 mW is leakage, 0.264 mW in the standard cells and 1.805 mW in
+the SRAM Liberty views. The IR analysis runs at the sign-off figure, so its drop is
+conservative by the Liberty part of 50.6 mW, all of it drawn by the macros.
 
 Clock tree
 ~~~~~~~~~~

@@ -43,7 +43,7 @@ Power and IR on one layout
    * - Combinational cells
      - 6.9 mW
      - 8.0 mW
-   * - Macros, at the stated full-rate figures
+   * - Macros, their Liberty views and the stated full-rate figures
      - 106.6 mW
      - 106.6 mW
    * - Drop on VDD
@@ -53,11 +53,20 @@ Power and IR on one layout
      - 1.96% (13.7 mV)
      - 1.98% (13.8 mV)
 
-The macros, at the figures that the specification states for full rate, are four fifths of
-the power, so the window moves the total by 1.4%. The drop stays under the 2.4% that the
-specification's 3% at 1.25 times the power allows. Scaled to 1.25 times the power, static drop
-being linear in current, the new window gives 2.24% on VDD and 2.47% on VSS. All power and IR
-figures are estimates, since the SRAM models carry no power of their own.
+The macro row is the sum of two parts. Sign-off counts the internal and leakage power of the
+kit's Liberty views of the 14 SRAMs (50.6 mW) and then adds the figures that the specification
+states for full rate to each instance (56.0 mW). The macros are four fifths of the total in
+either window, so the window moves the total by 1.4%. Under the specification's rule the SRAMs
+draw the stated figures alone, which puts one copy at about 82 mW with the old window and 83.8 mW
+with the new. The drop above is taken at the sign-off figure, 50.6 mW higher, and was not
+analysed at the lower one.
+
+The drop stays under the 2.4% that the specification's 3% at 1.25 times the power allows.
+Scaled to 1.25 times the power, static drop being linear in current, the new window gives 2.24%
+on VDD and 2.47% on VSS. All power and IR figures are estimates, since the SRAMs' power is the
+stated figure and not a model of the macros. Release 1.0 draws 83.1 mW a copy under the rule
+and 133.7 mW at sign-off, 1.33 W and 2.14 W for sixteen copies (specification, section Power
+virus).
 
 Power grid trials
 -----------------

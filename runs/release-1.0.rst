@@ -92,7 +92,7 @@ Every figure of the release run equals the one in the README and in ``runs/signo
      - 2.23% / 2.47%
      - 2.23% / 2.47%
      - 3%
-   * - Power on the window over inserting lookup (estimate)
+   * - Power on the window over inserting lookup, sign-off figure (estimate)
      - 133.72 mW
      - 133.7 mW, 133.721
      -
@@ -112,6 +112,13 @@ Every figure of the release run equals the one in the README and in ``runs/signo
      - 11,481 um2, 63,914
      - 11,481 um2, 63,914 (runs table)
      -
+
+The power figure counts the SRAMs twice. Of its 133.72 mW, 27.09 mW is drawn by the standard
+cells, 50.63 mW by the kit's Liberty views of the SRAMs, and 56.0 mW is the stated full-rate
+figures that sign-off adds to each SRAM instance (``build/signoff/sru/power/instances.tsv``,
+with ``macro_power_mw`` 106.63 mW the sum of the last two). Under the specification's rule the
+SRAMs draw the stated figures alone, and one copy draws 83.1 mW, 1.33 W for sixteen, against
+133.7 mW and 2.14 W at the sign-off figure. The IR drop above is taken at the sign-off figure.
 
 Project checks
 --------------
