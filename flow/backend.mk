@@ -74,6 +74,11 @@ export SIGNOFF_PARASITICS  ?= none
 # hold up to 7.5 ps better, on four input ends that missed by 2.9 ps there.
 export ECO_SETUP_MARGIN    = 5
 export ECO_HOLD_MARGIN     = 10
+# Ends from input ports get 10 ps more: at the layout of 5657d88 the
+# sign-off run read hold 9.3 ps worse than this timing on two edge-stream
+# inputs into lane 0, whose port delays count from the mean clock arrival
+# that each session finds anew.
+export ECO_HOLD_PORT_EXTRA = 10
 # Threshold recovery: cells with setup slack over the floor and a guard
 # go one threshold up, the largest guard first. The floor leaves 10 ps over
 # the sign-off aim of 20 ps at SS for the difference between this timing

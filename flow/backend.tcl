@@ -41,9 +41,9 @@ proc repair_both_corners {hold_margin} {
   repair_hold $hold_margin
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin {port_extra 0}} {
   set added [repair_hold_on_branches $margin $::env(HOLD_BRANCH_SETUP_FLOOR) \
-    $::env(HOLD_CELL) $::env(HOLD_BRANCH_PASSES)]
+    $::env(HOLD_CELL) $::env(HOLD_BRANCH_PASSES) $port_extra]
   report_figure hold_branch_cells $added
   if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0
@@ -93,22 +93,29 @@ proc mean {values} {
 # its end. Delay cells go in front of the first input pin whose late paths
 # keep the setup floor with the delay added at the slow corner, so that a
 # short branch gets the delay ahead of the point where it meets a late
-# path. Returns the number of cells added.
-proc repair_hold_on_branches {margin floor cell passes} {
+# path. Ends that start at an input port get port_extra on top of the
+# margin. Returns the number of cells added.
+proc repair_hold_on_branches {margin floor cell passes {port_extra 0}} {
   set added 0
   set per_cell_ps $::env(HOLD_CELL_FAST_PS)
   set slow_ratio $::env(HOLD_CELL_SLOW_RATIO)
   for {set pass 0} {$pass < $passes} {incr pass} {
     set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max [expr {$margin - 0.05}] -sort_by_slack]
-    if {![llength $ends]} {
-      break
-    }
+      -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra - 0.05}] -sort_by_slack]
     set placed 0
     set unplaced 0
+    set under 0
     set done {}
     foreach end $ends {
-      set need [expr {$margin - [get_property $end slack]}]
+      set end_margin $margin
+      if {[get_ports -quiet [get_full_name [get_property $end startpoint]]] ne ""} {
+        set end_margin [expr {$margin + $port_extra}]
+      }
+      set need [expr {$end_margin - [get_property $end slack]}]
+      if {$need < 0.05} {
+        continue
+      }
+      incr under
       set count [expr {int(ceil($need / $per_cell_ps))}]
       set chosen ""
       # Points at ports have no pin
@@ -143,7 +150,10 @@ proc repair_hold_on_branches {margin floor cell passes} {
       }
       incr placed
     }
-    report_figure hold_branch_pass "$pass: [llength $ends] ends under [format %.1f $margin] ps, $placed repaired, $unplaced left, worst hold [format %.1f [worst_slack -min -corner fast]] ps"
+    report_figure hold_branch_pass "$pass: $under ends under [format %.1f $margin] ps, $placed repaired, $unplaced left, worst hold [format %.1f [worst_slack -min -corner fast]] ps"
+    if {!$under} {
+      break
+    }
   }
   return $added
 }

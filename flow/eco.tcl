@@ -73,7 +73,7 @@ repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_PORT_EXTRA)
 
 # Recover threshold voltage by slack
 # Each round takes the cells with the most setup slack one threshold up,
