@@ -64,9 +64,10 @@ foreach net [$block getNets] {
 
 # Repair only what fails, up to the ECO's own margins
 # Setup is repaired where an end fails here. Hold is repaired on the ends
-# under the hold margin, since this timing has read hold up to 7.5 ps better
-# than the sign-off run on input ends behind the lanes' clock gates; ends
-# over the margins are left as they are.
+# under the hold margin, since this timing has read hold up to 9.3 ps better
+# than the sign-off run on input ends behind the lanes' clock gates, and
+# ends from input ports get more; ends over the margins are left as they
+# are.
 remove_fillers
 global_route -start_incremental
 repair_design
