@@ -79,6 +79,10 @@ export ECO_HOLD_MARGIN     = 10
 # inputs into lane 0, whose port delays count from the mean clock arrival
 # that each session finds anew.
 export ECO_HOLD_PORT_EXTRA = 10
+# Port registers further than this from the mean clock arrival at SS get
+# their clock moved; the limit is 50 ps, and the sign-off run read 1.1 ps
+# more than the clock report on the layout of aaa1cee.
+export ECO_PORT_CLOCK_BAND = 42
 # Threshold recovery: cells with setup slack over the floor and a guard
 # go one threshold up, the largest guard first. The floor leaves 10 ps over
 # the sign-off aim of 20 ps at SS for the difference between this timing

@@ -43,6 +43,124 @@ report_figure eco_allocator_slack_ps [format %.1f [expr {[get_property \
   [find_timing_paths -from [all_registers -clock_pins] -through $allocator_through -sort_by_slack] \
   slack] + $allocator_slack_ps}]]
 
+# Bring the port registers to the mean clock arrival
+# Port budgets count from the mean arrival at the registers, and a port
+# register must lie within 5% of the period of it at every corner. Where
+# port registers lie further than the band from the mean at SS, the clock
+# gate ahead of early ones goes one threshold up and the buffer that clocks
+# late ones one threshold down. Clock cells keep their footprint, so no wire
+# moves.
+proc slow_arrival {pin} {
+  return [clock_arrival $pin slow $::env(CTS_CORE_CLOCK)]
+}
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+proc swap_threshold {cell steps} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set master [[$inst getMaster] getName]
+  foreach {from to} $steps {
+    if {[string match *$from $master]} {
+      set target [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$target ne "NULL"} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $target
+        $inst setDoNotTouch $held
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set clock_pins {}
+foreach pin [all_registers -rise_clock $::env(CTS_CORE_CLOCK) -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {![get_property $cell is_macro] && ![string match $::env(CTS_CLOCK_GATE_PATTERN) [get_property $cell ref_name]]} {
+    dict set clock_pins [get_full_name $cell] $pin
+  }
+}
+set port_cells {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $::env(CLOCK_REPORT_SKIP_PORTS)} {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set band $::env(ECO_PORT_CLOCK_BAND)
+set down_steps [lreverse $::env(VT_STEPS)]
+for {set round 0} {$round < 4} {incr round} {
+  set late {}
+  set all {}
+  dict for {name pin} $clock_pins {
+    lappend all [slow_arrival $pin]
+  }
+  set average [mean $all]
+  set gates {}
+  set furthest 0.0
+  foreach name [dict keys $port_cells] {
+    if {![dict exists $clock_pins $name]} {
+      continue
+    }
+    set pin [dict get $clock_pins $name]
+    set offset [expr {[slow_arrival $pin] - $average}]
+    set furthest [expr {max($furthest, abs($offset))}]
+    if {$offset < -$band} {
+      set cell [clock_driver $pin]
+      for {set depth 0} {$depth < 16 && $cell ne ""} {incr depth} {
+        if {[string match $::env(CTS_CLOCK_GATE_PATTERN) [get_property $cell ref_name]]} {
+          dict set gates [get_full_name $cell] $cell
+          break
+        }
+        set cell [clock_driver [get_pins -of_objects $cell -filter "direction==input"]]
+      }
+    } elseif {$offset > $band} {
+      dict set late [get_full_name $pin] $pin
+    }
+  }
+  report_figure eco_port_clock "round $round: mean [format %.1f $average] ps, furthest port register [format %.1f $furthest] ps"
+  if {$round == 3 || (![dict size $gates] && ![dict size $late])} {
+    break
+  }
+  dict for {name cell} $gates {
+    swap_threshold $cell $::env(VT_STEPS)
+  }
+
+  # Speed up the buffer that clocks a late register, or the one ahead of
+  # it once that buffer is SLVT
+  set swapped {}
+  dict for {name pin} $late {
+    set cell [clock_driver $pin]
+    for {set depth 0} {$depth < 4 && $cell ne ""} {incr depth} {
+      if {![string match $::env(CTS_BUFFER_PATTERN) [get_property $cell ref_name]]} {
+        break
+      }
+      if {[dict exists $swapped [get_full_name $cell]]} {
+        break
+      }
+      if {[swap_threshold $cell $down_steps]} {
+        dict set swapped [get_full_name $cell] 1
+        break
+      }
+      set cell [clock_driver [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+  }
+}
+
 # Note where every cell stands and what it is
 # A change of threshold alone keeps the footprint, so cells are compared by
 # their name without the threshold's suffix.
