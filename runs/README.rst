@@ -210,3 +210,23 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,914
      - 11,481
+   * - ``power-recovery`` (trial, BUFx6f gated roots)
+     - 8d186d4
+     - sign-off slack only (PASS); clock report FAIL, 60.1 ps
+     - +32.3
+     - 0
+     - +5.9
+     - 0 edges
+     - not run
+     -
+     -
+   * - ``power-recovery``
+     - 080a864
+     - sign-off (PASS)
+     - +36.7
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,708
+     - 11,310
