@@ -216,8 +216,10 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
        SRAM asks 50 ps of hold.
      - medium
      - Hold is repaired on the branch: delay cells go ahead of the first pin back from the end
-       whose late paths keep 30 ps of setup at SS with the delay added, so the sweep row's
-       branch takes them ahead of the merge.
+       whose late paths keep 30 ps of setup at SS with the delay added. In release 1.1 no worst
+       setup path of a mode holds a hold cell, and bank 0's ``addr_in[1]`` has none; the worst
+       path into a hash bank address (bank 3, 29.7 ps) still ends in one BUFx2, placed while
+       it had room, which stays listed.
      - ``power-recovery``; worst paths in ``release-1.1``
    * - R5-3
      - The ECO's 10 ps hold margin added 744 hold buffers for 29 failing ends. The repair
@@ -225,7 +227,8 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
        on the edge-stream inputs into the lanes' first key registers, 33 ahead of SRAM pins.
      - low
      - The branch repair above gives each end under the margin the cells that it needs on its
-       own branch.
+       own branch. The ECO of release 1.1 lifted 336 ends with 381 cells; the block holds
+       4,840 hold cells against 5,853.
      - ``power-recovery``; stage figure ``hold_branch_cells``
    * - R5-4
      - The scan stage leaves 100 flops off the chains (42 ``DFFHQNx1``, 58

@@ -8,11 +8,13 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.0, the layout built from commit aaa1cee. Its figures come from
-the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with
-an empty build folder: the whole sign-off run with the release bars, the project's own checks
-(``make checks clock-report``) and ``make views check-views``, recorded in ``release-1.0``
-under ``runs/``.
+This guide describes release 1.1, the layout built from commit 080a864. Its figures come from
+the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit
+with an empty build folder: the whole sign-off run with the release bars, the project's own
+checks (``make checks clock-report``) and ``make views check-views``, recorded in
+``release-1.1`` under ``runs/``. Release 1.1 has the same RTL, outline, pins, macro places and
+grid as release 1.0; its clock tree, hold repair and thresholds were rebuilt for power (record
+``power-recovery``).
 
 Placement
 ---------
@@ -129,29 +131,31 @@ of the strip and a balanced tree to the eight slices.
      - Budget reference at FF
    * - ``clk``
      - 1 ns, 10 ns in shift
-     - 467.8 ps
-     - 433.1 to 502.5 ps
-     - 294.9 ps
-     - 274.7 to 315.0 ps
+     - 505.6 ps
+     - 470.0 to 541.2 ps
+     - 310.3 ps
+     - 289.3 to 331.3 ps
    * - ``pclk``
      - 10 ns
-     - 155.2 ps
-     - 142.8 to 167.6 ps
-     - 91.2 ps
-     - 84.7 to 97.8 ps
+     - 145.9 ps
+     - 134.7 to 157.0 ps
+     - 84.1 ps
+     - 78.2 to 90.0 ps
    * - ``tck``
      - 40 ns
-     - 129.1 ps
-     - 119.1 to 139.2 ps
-     - 80.2 ps
-     - 74.5 to 85.8 ps
+     - 138.6 ps
+     - 128.0 to 149.1 ps
+     - 83.3 ps
+     - 77.6 to 89.0 ps
 
 The mean is taken over every register that the clock reaches, without the SRAMs and clock
 gates, in the functional mode. The port budgets count from the register nearest that mean,
 whose early and late arrival (with the 5% derate) are the reference columns. The ``clk``
-registers lie between 422 and 509 ps at SS and between 261 and 323 ps at FF, the eight slice
-taps within 9.3 ps of each other, and the registers on port paths within 38.1 ps of the mean
-(``make clock-report`` in the release run, with the router's own extraction). Sign-off uses
+registers lie between 448 and 572 ps at SS and between 274 and 354 ps at FF, the eight slice
+taps within 14.9 ps of each other, and the registers on port paths within 39.8 ps of the mean
+(``make clock-report`` in the release run, with the router's own extraction). The tree is
+built of LVT buffers to a leaf slew of 48 ps at SS; the clock-pin slew is at most 32.0 ps at
+TT against the 60 ps allowed. Sign-off uses
 30 ps of setup and 8 ps of hold uncertainty on every clock, with 5% on-chip variation and 10%
 on the SRAMs' own delays.
 
@@ -255,7 +259,7 @@ Scan
 
 The block has eight chains, stitched by location, which hold 17,877 of its 17,977 flops.
 
-.. list-table:: Chains of release 1.0
+.. list-table:: Chains of release 1.1 (as in release 1.0)
    :header-rows: 1
    :widths: 16 26 14 14
 
@@ -288,7 +292,7 @@ leaves off the chains (its figure ``unscanned_flops``). Flops on ``tck`` stay wi
 synchronizer's first stage samples a signal of another clock domain, whose value at capture the
 test cannot predict. The kit has no scan flop with an asynchronous set or reset.
 
-.. list-table:: Flops off the chains (final netlist of release 1.0)
+.. list-table:: Flops off the chains (final netlists of releases 1.0 and 1.1)
    :header-rows: 1
    :widths: 22 30 8 40
 
@@ -344,37 +348,40 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power on the power-virus window at TT (release run, estimates)
+.. list-table:: Power on the power-virus window at TT (release run of release 1.1, estimates)
    :header-rows: 1
    :widths: 56 22 22
 
    * - Part
      - One copy
      - Sixteen copies
-   * - Standard cells (clock network 9.8 mW, registers 9.4 mW, combinational 7.9 mW)
-     - 27.1 mW
-     - 0.43 W
+   * - Standard cells (clock network 7.5 mW, registers 9.0 mW, combinational 7.4 mW)
+     - 23.9 mW
+     - 0.38 W
    * - SRAMs at their stated full-rate figures
      - 56.0 mW
      - 0.90 W
    * - Power of the block (the two lines above)
-     - 83.1 mW
-     - 1.33 W
+     - 79.9 mW
+     - 1.28 W
    * - SRAM Liberty views (22.9 mW in the hash banks, 22.1 mW in the degree banks, 5.6 mW in
        the staging and CSR memories)
      - 50.6 mW
      - 0.81 W
    * - Sign-off figure (all of the above)
-     - 133.7 mW
-     - 2.14 W
+     - 130.5 mW
+     - 2.09 W
 
 The SRAM models carry no power that the block can rely on, so the power of a copy is that of
 its standard cells and the stated figures of its 14 SRAMs (4 mW for each hash bank, 6 mW for the
-staging and the CSR memory each, 3 mW for each degree bank), 83.1 mW. Budget your supply for
+staging and the CSR memory each, 3 mW for each degree bank), 79.9 mW. Budget your supply for
 that figure. Sign-off's power analysis also counts the internal and leakage power that the
 kit's Liberty views of the SRAMs hold, and adds the stated figures on top, so its figure of
-133.7 mW counts the SRAMs twice. The IR analysis below runs at the sign-off figure, which makes
-its drop conservative by the Liberty part of 50.6 mW. The drop at 83.1 mW was not analysed.
+130.5 mW counts the SRAMs twice. The IR analysis below runs at the sign-off figure, which makes
+its drop conservative by the Liberty part of 50.6 mW. The drop at 79.9 mW was not analysed.
+Release 1.0 drew 27.1 mW in its standard cells, 83.1 mW a copy under the same rule and 133.7
+mW at the sign-off figure; ``runs/power-breakdown-1.0.txt`` and ``runs/power-breakdown-1.1.txt``
+give the parts by kind of cell.
 
 .. list-table:: Static drop at the sign-off figure (release run)
    :header-rows: 1
@@ -382,10 +389,10 @@ its drop conservative by the Liberty part of 50.6 mW. The drop at 83.1 mW was no
 
    * - Figure
      - Value
-   * - Static drop on VDD and VSS at 133.7 mW
-     - 1.79% and 1.97% of 0.7 V, estimate
+   * - Static drop on VDD and VSS at 130.5 mW
+     - 1.77% and 1.96% of 0.7 V, estimate
    * - Static drop on VDD and VSS at 1.25 times that power
-     - 2.23% and 2.47%, scaled from the line above, estimate
+     - 2.22% and 2.45%, scaled from the line above, estimate
 
 The drop was brought under the limit at its cause, the supply of the degree banks in the
 middle of the memory row: wider M8 and M9 meshes carry the current from the bumps, and M7
@@ -408,10 +415,11 @@ the worst point with a magenta cross. They are estimates, as every IR figure her
 .. image:: figures/ir_vss_after.png
    :width: 100%
 
-SLVT cells make up 9.6% of the final cells (6,122 of 63,914), against at most 25%, which keeps
-the leakage of sixteen copies down (``make check-vt-layout`` in the release run). The standard
-cells of a copy leak 0.264 mW, 4.2 mW for sixteen. The sign-off figure holds 2.068 mW of
-leakage, the other 1.805 mW of it in the SRAM Liberty views.
+SLVT cells make up 2.2% of the final cells, against at most 25%, which keeps the leakage of
+sixteen copies down (``make check-vt-layout`` in the release run): the ECO takes every cell
+with setup slack to spare to a higher threshold. The standard cells of a copy leak 0.050 mW,
+0.8 mW for sixteen (release 1.0: 0.264 mW). The sign-off figure holds 1.855 mW of leakage,
+1.805 mW of it in the SRAM Liberty views.
 
 Keep-outs and routing layers
 ----------------------------

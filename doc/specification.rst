@@ -652,6 +652,18 @@ SRAM clock pins are taken off before the tree and hung on a buffer at register d
 placement the slice taps lay within 6 ps of each other at SS and 4.7 ps at FF, and the port
 registers within 43 ps of their mean at SS, against 50 ps allowed.
 
+The local trees are built of LVT BUFx4, BUFx6f and BUFx8 cells, each gated tree from a BUFx12f
+root, with the leaves aimed at 48 ps of slew at SS, 4/5 of the 60 ps allowed at the clock
+pins. Each gated tree is held once built, so that the second pass balances the free branches
+against it and does not take its buffers to SLVT, and every tree buffer is held against later
+timing repair. The ECO moves the clock of a port register that lies more than 42 ps from the
+mean at SS by one threshold of the clock gate ahead of it or the buffer that clocks it. In
+release 1.1 the slice taps lie within 14.9 ps at SS, the port registers within 39.8 ps of the
+mean, and skew within a slice reaches 121 ps at SS, against 78 ps in release 1.0. The 20 ps
+bound holds for each tree that the tree builder makes, not across the gated and free
+registers of a slice, and is not met there in either release. The tree's 2,971 buffers draw 7.0 mW on the
+power-virus window, against 9.4 mW for the 2,447 of release 1.0, 1,813 of them SLVT.
+
 Scan chains are stitched one gated clock net at a time, so that consecutive flops share their
 clock path. Stitched by location alone, 12,049 of 17,869 links joined different gate branches,
 where the 5% derate on the unshared tree failed hold and cost 12,171 hold buffers; grouped, the
