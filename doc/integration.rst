@@ -494,39 +494,39 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - Hold, sign-off
    * - func
      - SS
-     - +51.1
-     - +51.1
-     - +34.0
-     - +34.0
+     - +36.7
+     - +36.7
+     - +30.3
+     - +30.3
    * - func
      - FF
-     - +269.8
-     - +269.8
+     - +253.2
+     - +253.2
      - +8.8
      - +8.8
    * - shift
      - SS
-     - +228.2
-     - +228.2
-     - +36.1
-     - +34.0
+     - +63.4
+     - +63.4
+     - +30.3
+     - +30.3
    * - shift
      - FF
-     - +416.3
-     - +416.3
-     - +7.0
+     - +409.1
+     - +409.1
+     - +9.5
      - +8.8
    * - mbist
      - SS
-     - +94.7
-     - +94.7
-     - +34.0
-     - +34.0
+     - +36.7
+     - +36.7
+     - +30.3
+     - +30.3
    * - mbist
      - FF
-     - +269.9
-     - +269.8
-     - +8.8
+     - +253.5
+     - +253.2
+     - +8.7
      - +8.8
 
 What was not checked

@@ -230,3 +230,13 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,708
      - 11,310
+   * - ``release-1.1``
+     - 1a31af4, fresh clone
+     - release (PASS)
+     - +36.7
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,708
+     - 11,310

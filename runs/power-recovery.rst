@@ -255,6 +255,138 @@ On the global routes the second pass placed no cell and the third placed 465 for
 ends; the cause was not found, and the ends left under the margin went to the ECO. The ECO's
 threshold recovery swapped 23,862 cells. The whole run on this layout follows.
 
+Clock tree by slice, before and after
+-------------------------------------
+
+``make clock-report`` on the final layouts, with the router's own extraction: mean register
+arrival and skew (latest less earliest register) in each slice, and the slice tap's arrival,
+in ps.
+
+.. list-table:: Release 1.0 (aaa1cee) and release 1.1 (080a864)
+   :header-rows: 1
+   :widths: 10 14 19 19 19 19
+
+   * - Corner
+     - Group
+     - Mean, skew, 1.0
+     - Mean, skew, 1.1
+     - Tap, 1.0
+     - Tap, 1.1
+   * - SS
+     - west
+     - 469.7, 17.1
+     - 484.3, 20.0
+     - -
+     - -
+   * - SS
+     - slice 0
+     - 468.4, 48.1
+     - 484.0, 21.2
+     - 286.7
+     - 294.4
+   * - SS
+     - slice 1
+     - 448.4, 76.3
+     - 497.9, 86.4
+     - 283.6
+     - 293.6
+   * - SS
+     - slice 2
+     - 474.0, 68.7
+     - 544.1, 75.5
+     - 289.5
+     - 301.7
+   * - SS
+     - slice 3
+     - 461.1, 62.0
+     - 514.0, 113.0
+     - 289.7
+     - 303.1
+   * - SS
+     - slice 4
+     - 471.0, 77.7
+     - 520.3, 116.3
+     - 292.9
+     - 294.7
+   * - SS
+     - slice 5
+     - 465.1, 42.3
+     - 518.3, 77.9
+     - 292.6
+     - 294.8
+   * - SS
+     - slice 6
+     - 457.9, 65.4
+     - 486.7, 112.9
+     - 287.9
+     - 288.2
+   * - SS
+     - slice 7
+     - 433.5, 39.5
+     - 463.1, 41.7
+     - 288.8
+     - 289.7
+   * - FF
+     - west
+     - 293.5, 15.5
+     - 296.4, 16.9
+     - -
+     - -
+   * - FF
+     - slice 0
+     - 291.8, 30.9
+     - 294.7, 16.9
+     - 180.6
+     - 185.3
+   * - FF
+     - slice 1
+     - 280.4, 56.9
+     - 304.9, 49.3
+     - 178.8
+     - 184.5
+   * - FF
+     - slice 2
+     - 297.6, 51.4
+     - 330.9, 48.9
+     - 183.1
+     - 190.5
+   * - FF
+     - slice 3
+     - 290.5, 42.6
+     - 314.8, 69.9
+     - 182.8
+     - 190.8
+   * - FF
+     - slice 4
+     - 297.2, 51.3
+     - 317.6, 70.8
+     - 186.0
+     - 185.0
+   * - FF
+     - slice 5
+     - 292.3, 28.2
+     - 314.5, 52.2
+     - 185.6
+     - 185.0
+   * - FF
+     - slice 6
+     - 287.5, 45.3
+     - 294.5, 69.5
+     - 182.8
+     - 180.0
+   * - FF
+     - slice 7
+     - 272.0, 24.5
+     - 282.0, 22.0
+     - 183.0
+     - 180.4
+
+The tree of release 1.1 is later by about 38 ps at SS (mean 500.9 against 463.1 ps) and 15 ps
+at FF, since its leaves aim at 48 ps of slew and its gated trees are no longer sped up with
+SLVT cells. Its 2,971 clock buffers, all LVT but 24 that the ECO's port clock moves took to
+SLVT, draw 7.01 mW and leak 0.014 mW, against 2,447 buffers, 9.37 mW and 0.137 mW
+(``make power-breakdown``).
+
 Whole run
 ---------
 
