@@ -196,6 +196,191 @@ foreach corner $corners {
   }
 }
 
+# Follow a clock net through one cell to the net that it drives
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Mark every net of a tree with the tree's name
+# The walk goes down through the tree's buffers and stops at clock gates,
+# whose output starts a tree of its own.
+proc trace_tree {root name} {
+  upvar tree_of tree_of gate_roots gate_roots
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $tree_of [$net getId]]} {
+      continue
+    }
+    dict set tree_of [$net getId] $name
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match $::env(CTS_BUFFER_PATTERN) $master]} {
+        set next [driven_net $inst]
+        if {$next ne ""} {
+          lappend pending $next
+        }
+      } elseif {[string match $::env(CTS_CLOCK_GATE_PATTERN) $master]} {
+        lappend gate_roots [list $inst $name]
+      }
+    }
+  }
+}
+
+# Find the slice taps at the end of the trunk
+# The clock tree stage holds the spine and the balanced trunk FIRM, and the
+# tree builder's cells are only PLACED, so a trunk net that drives anything
+# but a FIRM buffer is a tap.
+puts "\[clock\] tracing the trees of $clock_name"
+set tap_nets {}
+set pending [list [[$block findBTerm $clock_name] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set is_tap 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match $::env(CTS_BUFFER_PATTERN) [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      set next [driven_net $inst]
+      if {$next ne ""} {
+        lappend pending $next
+      }
+    } else {
+      set is_tap 1
+    }
+  }
+  if {$is_tap} {
+    set driver [[driver_of $net] getInst]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend tap_nets [list $x $net $driver]
+  }
+}
+
+# Name each tree and give it the slice of its tap
+set trees {}
+set tree_of {}
+set gate_roots {}
+set index 0
+foreach entry [lsort -real -index 0 $tap_nets] {
+  lassign $entry x net driver
+  set name [string map {\\ {}} [$driver getName]]
+  dict set trees $name [list tap slice_$index]
+  trace_tree $net $name
+  incr index
+}
+while {[llength $gate_roots]} {
+  lassign [lindex $gate_roots 0] gate parent
+  set gate_roots [lrange $gate_roots 1 end]
+  set name [string map {\\ {}} [$gate getName]]
+  set net [driven_net $gate]
+  if {[dict exists $trees $name] || $net eq ""} {
+    continue
+  }
+  dict set trees $name [list gate [lindex [dict get $trees $parent] 1]]
+  trace_tree $net $name
+}
+
+# Put each register clock pin on its tree
+# The SRAM clock pins hang on buffers of the trees but are left out here.
+set tree_registers {}
+set untraced {}
+dict for {name entry} $registers {
+  set pin [lindex $entry 0]
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net ne "NULL" && [dict exists $tree_of [$net getId]]} {
+    dict lappend tree_registers [dict get $tree_of [$net getId]] $name
+  } else {
+    lappend untraced $name
+  }
+}
+set tap_count [llength [lsearch -all -index 0 [dict values $trees] tap]]
+puts "\[clock\] [dict size $trees] trees on $clock_name: $tap_count slice taps, [expr {[dict size $trees] - $tap_count}] clock gates, [tcl::mathop::+ 0 {*}[lmap values [dict values $tree_registers] {llength $values}]] registers"
+
+# Measure the skew of each tree at both corners
+set skew_bound $::env(CTS_MAX_SKEW)
+set tree_skew {}
+puts "\[clock\] [format {%-5s %-8s %6s %8s %8s %8s %8s %8s %8s  %s} kind slice regs slow_min slow_max slow_skew fast_min fast_max fast_skew tree]"
+set order [lmap name [dict keys $trees] {list $name {*}[dict get $trees $name]}]
+set order [lsort -index 1 -decreasing [lsort -index 2 [lsort -dictionary -index 0 $order]]]
+foreach entry $order {
+  lassign $entry name kind slice
+  set line [format {%-5s %-8s} $kind $slice]
+  if {![dict exists $tree_registers $name]} {
+    append line [format { %6d %8s %8s %8s %8s %8s %8s} 0 - - - - - -]
+  } else {
+    set names [dict get $tree_registers $name]
+    append line [format { %6d} [llength $names]]
+    foreach corner $corners {
+      set values [lmap register $names {dict get $latency $corner $register}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      dict set tree_skew $corner $name [expr {$high - $low}]
+      append line [format { %8.1f %8.1f %8.1f} $low $high [expr {$high - $low}]]
+    }
+  }
+  puts "\[clock\] $line  $name"
+}
+
+# Read the trees against the tree builder's skew bound
+# The bound is reported and does not fail the report, because local skew
+# is a known open item of the clock tree.
+foreach corner $corners {
+  if {![dict exists $tree_skew $corner]} {
+    continue
+  }
+  set worst_name ""
+  set worst -1.0
+  set over {tap 0 gate 0}
+  set measured {tap 0 gate 0}
+  dict for {name skew} [dict get $tree_skew $corner] {
+    set kind [lindex [dict get $trees $name] 0]
+    dict incr measured $kind
+    if {$skew > $skew_bound} {
+      dict incr over $kind
+    }
+    if {$skew > $worst} {
+      set worst $skew
+      set worst_name $name
+    }
+  }
+  lassign [dict get $trees $worst_name] kind slice
+  puts "\[clock\] $corner: largest tree skew [format %.1f $worst] ps at $worst_name ($kind tree of $slice)"
+  set verdict [expr {[dict get $over tap] + [dict get $over gate] ? "open" : "within"}]
+  puts "\[clock\] $verdict $corner: [dict get $over tap] of [dict get $measured tap] tap trees and [dict get $over gate] of [dict get $measured gate] gate trees over the [format %.1f $skew_bound] ps skew bound of each built tree (reported, not enforced)"
+}
+
+# Fail where the trees could not be traced
+if {$tap_count != $slices} {
+  puts "\[clock\] FAIL: traced $tap_count slice taps on the trunk of $clock_name, expected $slices"
+  set failed 1
+}
+if {[llength $untraced]} {
+  puts "\[clock\] FAIL: [llength $untraced] registers lie on no traced tree, such as [lindex $untraced 0]"
+  set failed 1
+}
+if {![dict size $tree_skew]} {
+  puts "\[clock\] FAIL: no tree skew was measured"
+  set failed 1
+}
+
 if {$failed} {
   puts "\[clock\] FAIL"
   exit 1
