@@ -95,7 +95,11 @@ if missing:
     print(f"gds: {len(missing)} of {len(ports)} ports have no label, such as {missing[:5]}", flush=True)
     errors += 1
 
-merged.write(gds_file)
+# Write zeros into the library and cell dates instead of the time of the run,
+# so that the same DEF always gives the same file and checksum
+write_options = db.SaveLayoutOptions()
+write_options.gds2_write_timestamps = False
+merged.write(gds_file, write_options)
 stage("gds_file", f"{gds_file} ({os.path.getsize(gds_file)} bytes, {merged.cells()} cells)")
 if errors:
     sys.exit(f"gds: {errors} errors")
