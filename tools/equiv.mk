@@ -17,7 +17,7 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach w,$(1),'$(w)')))]
 
-.PHONY: equiv equiv-synth
+.PHONY: equiv equiv-synth equiv-eco
 
 # Reference from the RTL
 # The macros are black boxes, so the job compares them at their pins. Their
@@ -26,15 +26,23 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach w,$(1),'$(w)'))
 # The job reads the macros' Liberty in place of the boxes file, because the
 # synthesis stages name the macros as library cells, and the checker leaves
 # the stages out without it.
-$(EQUIV_REFERENCE): $(VERILOG_FILES) $(EQUIV_MACRO_MODELS) tools/equiv.mk
+define reference_recipe
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top $(DESIGN_NAME) --threads $(EQUIV_THREADS) \
 	  $(foreach l,$(WC_NLDM_LIB_FILES),--lib $(l)) \
 	  $(foreach m,$(MACRO_NAMES),--blackbox $(m)) \
 	  $(foreach p,$(EQUIV_SCAN_PORTS),--remove-port $(p)) \
-	  --findings $@.findings -o $@ $(VERILOG_FILES) $(EQUIV_MACRO_MODELS) \
+	  --findings $@.findings -o $@ $(1) $(EQUIV_MACRO_MODELS) \
 	  > $(@D)/ref.log 2>&1 || { grep -v "SV-003" $(@D)/ref.log | tail -20; exit 1; }
 	@grep -v "^wire\|^module\|^file\|^memory" $@.findings | sed 's/^/reference: /' || true
+endef
+$(EQUIV_REFERENCE): $(VERILOG_FILES) $(EQUIV_MACRO_MODELS) tools/equiv.mk
+	$(call reference_recipe,$(VERILOG_FILES))
+
+# Reference from the patched RTL of the functional ECO
+EQUIV_ECO_REFERENCE = $(EQUIV_DIR)/reference_eco/sru.v
+$(EQUIV_ECO_REFERENCE): build/eco/src/applied $(EQUIV_MACRO_MODELS) tools/equiv.mk
+	$(call reference_recipe,$(addprefix build/eco/src/,$(VERILOG_FILES)))
 
 # Run one proof in a real folder with the inputs one level below
 # The checker refuses paths through the build link and inputs in its own
@@ -76,6 +84,14 @@ endef
 equiv: EQUIV_RUN = placed
 equiv: EQUIV_INPUT = $(EQUIV_NETLIST)
 equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
+	$(equiv_recipe)
+
+# Synthesized netlist of the patched RTL
+equiv-eco: EQUIV_RUN = eco_synth
+equiv-eco: EQUIV_INPUT = build/eco/synth.v
+equiv-eco: EQUIV_REFERENCE = $(EQUIV_ECO_REFERENCE)
+equiv-eco: EQUIV_STAGES = build/eco/synth_stages
+equiv-eco: $(EQUIV_ECO_REFERENCE) build/eco/synth.v
 	$(equiv_recipe)
 
 # Synthesized netlist alone
