@@ -256,8 +256,9 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
    * - 0x000
      - ``ID``
      - RO
-     - 0x53520001
-     - Block identifier
+     - 0x53520002
+     - Block identifier. The low 16 bits give the revision: 2 from release 1.2, which added
+       the counter freeze, and 1 before it.
    * - 0x004
      - ``CTRL``
      - RW
@@ -277,7 +278,8 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - ``STATUS``
      - RO
      -
-     - [0] CLEAN, [1] LOOKUP_BUSY, [2] BACKEND_BUSY, [3] BIST_BUSY, [4] CONFIG_VALID
+     - [0] CLEAN, [1] LOOKUP_BUSY, [2] BACKEND_BUSY, [3] BIST_BUSY, [4] CONFIG_VALID,
+       [5] PERF_FROZEN (see Counter freeze)
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -331,9 +333,10 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - Core cycles in lookup with ``s_edge_tvalid`` high and ``s_edge_tready`` low
    * - 0x03C
      - ``PERF_CTRL``
-     - WO
+     - RW
      - 0
-     - [0] writing 1 clears all ``PERF`` counters. Reads return 0.
+     - [0] CLEAR, writing 1 clears all ``PERF`` counters, reads 0. [1] FREEZE, 1 holds the
+       counters (see Counter freeze). Other bits read 0.
 
 ``CTRL``, ``NODE_LIMIT`` and ``EDGE_LIMIT`` are the configuration. A write to any of them sends
 all three to the core through a synchronized handshake. A chunk uses the values that the core
@@ -343,6 +346,93 @@ registers are copied from the core continuously, and a value that you read is at
 the first copy arrives. The ``PERF`` counters are 32 bits wide and wrap. ``rst_n`` clears the
 counters, ``CHUNKS`` and ``LAST_CHUNK``. An error that a chunk raises within 10 ``pclk`` cycles
 before ``rst_n`` or ``preset_n`` asserts, or while ``preset_n`` is low, may not reach ``ERROR``.
+
+Counter freeze
+~~~~~~~~~~~~~~
+
+The seven ``PERF`` registers are copied from one core snapshot at a time, but a read of all
+seven takes 14 ``pclk`` cycles and can span several copies. To read a consistent set while
+traffic runs, freeze the counters:
+
+1. Write ``PERF_CTRL`` = 0x2 (``FREEZE`` = 1).
+2. Read ``STATUS`` until ``PERF_FROZEN`` (bit 5) is 1. This takes at most 32 ``pclk`` cycles
+   after the write.
+3. Read the ``PERF`` registers. Every value that a read returns from then on comes from one
+   snapshot, taken with the counters stopped, until ``PERF_CTRL`` is written again or a reset
+   asserts. A core reset (``rst_n``) during the reads is not seen by the driver in every case,
+   so the chip's reset control must not assert ``rst_n`` alone while software reads frozen
+   counters.
+4. Write ``PERF_CTRL`` = 0x0 to let the counters run again.
+
+While the core holds ``FREEZE`` = 1, the seven counters keep their values and events are not
+counted. Events in the cycles between the write and the moment the core takes the new value
+(at most 12 ``pclk`` cycles) are still counted. ``CHUNKS``, ``LAST_CHUNK``, ``ERROR`` and the
+other ``STATUS`` bits are not frozen. Writing 0 lets the counters count again from the values
+they hold. A write of 1 to ``CLEAR`` clears the counters whatever ``FREEZE`` is. It sets both
+16-bit halves of every counter and the carry between them to 0 in one ``clk`` cycle, ahead of
+any increment. To clear frozen counters and keep them frozen, write 0x3: they then stay at 0
+until ``FREEZE`` is written 0. A write of 0x1 also writes ``FREEZE`` = 0 and lets them run.
+
+The configuration transfer carries the values that the registers hold when it starts, and
+``CLEAR`` when any write since the last transfer set it. A write made while a transfer is in
+flight waits for it, so writes made within a few ``pclk`` cycles of each other are merged. For
+example, 0x2, 0x0 and 0x2 written two cycles apart can reach the core as 0x2 alone, and the
+counters then never run in between. A ``CLEAR`` written in the 10 ``pclk`` cycles before
+``preset_n`` asserts may be lost.
+
+A snapshot is never taken between the wrap of a counter's low half and the carry into its high
+half, so a value read never lags by 65,536. Memory BIST accesses are not counted in
+``PERF_BANK_BUSY``. The table sweep after every BIST run is counted (2,048) while the counters
+run.
+
+``PERF_FROZEN`` is 1 only when ``FREEZE`` is 1, and only once every ``PERF`` value that a read can
+return was taken with the counters stopped, after the last write to ``PERF_CTRL`` took effect
+in the core. Any write to ``PERF_CTRL`` sets it to 0 at the next ``pclk`` edge, even one that
+leaves ``FREEZE`` at 1, and it rises again once a fresh snapshot of the stopped counters has
+been copied. A reload of the configuration after ``rst_n`` sets it to 0 in the same way. It
+falls to 0 together with the copy of any snapshot that was taken while the counters could
+count. Every write to ``PERF_CTRL`` sends the configuration to the core as a write to ``CTRL``
+does, with the same values.
+
+The bounds above count from the last write to ``PERF_CTRL``, with no reset in between. After
+``rst_n`` rises, the core takes the reloaded ``FREEZE`` within 300 ``clk`` cycles plus 8 ``pclk``
+cycles, and ``PERF_FROZEN`` is 1 again at most 32 ``pclk`` cycles later.
+
+The freeze and the resets are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Event
+     - Effect on the freeze
+   * - ``rst_n`` alone
+     - The core's copy of ``FREEZE`` returns to 0 and the counters to 0, so events after the
+       reset are counted until the reload. ``FREEZE`` keeps its value. The core then reloads the
+       configuration, and with ``FREEZE`` = 1 it stops the counters again, at most 300 ``clk``
+       cycles plus 8 ``pclk`` cycles after ``rst_n`` rises. The table sweep after the reset is
+       then counted only up to that point, so ``PERF_BANK_BUSY`` holds between 0 and 2,048.
+       ``PERF_FROZEN`` falls when the reload starts, or earlier with the copy of a snapshot taken
+       after the reset, and rises again once the reloaded freeze has a fresh snapshot copied.
+       While ``rst_n`` is low no snapshot is taken, so the ``PERF`` registers and ``STATUS``
+       keep the last copy from before the reset, and a read in the first ``pclk`` cycle after
+       ``rst_n`` rises returns it. A write to ``PERF_CTRL`` in that cycle is carried by the reload
+       transfer or by the one after it.
+   * - ``preset_n`` alone
+     - ``FREEZE`` and ``PERF_FROZEN`` return to 0 and the ``PERF`` registers read 0 until the
+       first copy. The APB side then sends the configuration with ``FREEZE`` = 0, so the
+       counters run again from the values that they held. The core's counters are not cleared.
+   * - ``trst_n`` and BIST
+     - No effect. A BIST run neither changes ``FREEZE`` nor starts the counters. A frozen
+       ``PERF_BANK_BUSY`` therefore does not count the run's accesses or the sweeps after it. A
+       freeze written during a run takes effect as at any other time.
+   * - Scan test
+     - ``FREEZE`` and the core's copy are scan flops, so a scan test leaves them at any value.
+       Assert both ``rst_n`` and ``preset_n`` after scan test.
+
+The first access after a reset behaves as after any reset: with ``preset_n``, the first access
+in the cycle after ``apb_pready`` rises reads ``PERF_CTRL`` as 0. A write of ``FREEZE`` in that
+cycle is taken, and it is sent to the core after the update that follows the reset.
 
 Test access port
 ----------------

@@ -370,6 +370,39 @@ become an ASAP7 scan flop, which has no asynchronous reset. ``s_edge_tready`` an
 ``apb_pready`` are gated by the raw reset pin of their domain, so they fall as soon as it
 asserts. The TAP keeps its asynchronous ``trst_n``.
 
+Counter freeze
+~~~~~~~~~~~~~~
+
+Release 1.2 adds ``PERF_CTRL.FREEZE`` and ``STATUS.PERF_FROZEN`` (see the interface document,
+section Counter freeze). ``FREEZE`` is an APB register. It reaches the core in the
+configuration transfer, beside ``CLEAR``, so no new synchronizer is needed, and every write to
+``PERF_CTRL`` starts a transfer. The core's copy stops the counters by holding their
+registered increments at zero. The carry from the low to the high half of a counter then
+settles one cycle later, so the counters are stable two ``clk`` cycles after the core takes the
+freeze. A two-stage settle register marks each snapshot as taken from stopped counters only
+when the freeze has been held for those two cycles. A ``CLEAR`` in the same transfer acts in
+the first of them.
+
+The APB side reports ``PERF_FROZEN`` only for a copy that it knows to be newer than the last
+write to ``PERF_CTRL``. After each such write it waits for the transfer that carries the write
+to start and to be acknowledged, then for a snapshot request that starts after that
+acknowledge, and then for that request's copy. The snapshot is therefore taken at least two
+``pclk`` cycles after the core took the write, long after the counters settled. A snapshot
+that was taken before the write can no longer be copied once this wait ends. The APB side
+does not see a core reset directly. A snapshot taken after a core reset carries the core's
+mark of 0, since the reset clears the core's copy of the freeze and the settle register. The
+APB side also restarts its wait when the reload after a core reset starts, as for a write,
+because the core's counters can have changed without any snapshot in between.
+
+The bounds in the interface document follow from the two handshakes, counting ``pclk`` cycles
+of 10 ns and two or three ``clk`` or ``pclk`` edges for each synchronizer. A transfer already in
+flight finishes within 8 cycles, the new transfer starts one cycle later, and the core takes
+it within one more cycle, which gives at most 12 cycles from the write. Its acknowledge is
+back within 4 more cycles. The snapshot round then in flight ends within 8 cycles, and the
+fresh round is copied within 5, which gives 29 cycles. The interface document states 32.
+The bounds count from the last write, with no reset in between. The testbench measures the
+time from each write of ``FREEZE`` to ``PERF_FROZEN`` and fails at over 32 cycles.
+
 Reset lengths
 ~~~~~~~~~~~~~
 
@@ -379,7 +412,9 @@ takes its reset value at the next ``clk`` edge. The longest chain that must clea
 handshake whose core-side flops must all see the reset, which takes one edge after assertion.
 Four ``clk`` cycles leave margin for the synchronizer's two release stages, so ``rst_n`` must
 stay low for at least 4 ``clk`` cycles. ``preset_n`` must stay low for at least 4 ``pclk``
-cycles for the same reason. ``trst_n`` clears the TAP asynchronously and has no minimum beyond
+cycles for the same reason. The acknowledges of both handshakes and the snapshot hold register
+have no reset, so a reset of one side shorter than the other side's synchronizers never tears
+a copy in flight. ``trst_n`` clears the TAP asynchronously and has no minimum beyond
 the cell's pulse width.
 
 Memory BIST
