@@ -121,6 +121,7 @@ clean-flow:
 include flow/views.mk
 include flow/macros.mk
 include scripts/checks.mk
+include eco/eco.mk
 include model/murphi/model.mk
 
 # Continuous integration
@@ -131,19 +132,21 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
 ci: ci-function check-place check-floorplan check-floorplan-fault equiv ci-early
 
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/sru.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(NUM_THREADS)
 
 ci-early: $(BUILD_DIR)/detail_place.def
 	signoff run signoff/sru.toml --early $(BUILD_DIR)/detail_place.def --out build/signoff/ci-early -j $(NUM_THREADS)
 
 # Sign-off: the whole flow to GDS, the sign-off command, and the project's own checks
-# SIGNOFF_FLAGS=--release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars. The flow repeats exactly at its
+# thread count, so the sign-off command takes its own.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(NUM_THREADS)
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/sru.toml $(SIGNOFF_FLAGS) -j $(NUM_THREADS)
-	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=eco
+	signoff run signoff/sru.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=functional_eco
 	$(MAKE) views check-views check-views-fault
 
 # Run a script of your own in the router with the flow's settings

@@ -17,9 +17,11 @@ separate build folder. Its power was estimated in OpenROAD with ``report_power``
 at TT, placement parasitics, and the pin activities of the release 1.0 sign-off run; the pins
 of clock tree cells, whose names change from tree to tree, took the activity of the pins that
 they drive. On the release layout itself this estimate read 26.96 mW of standard-cell power
-where sign-off read 27.09 mW. The estimate is a comparison between attempts only, and was
-not kept in the project: the kept layout was judged by the whole sign-off run below, not by
-``signoff run --only power,slack`` on each trial.
+where sign-off read 27.09 mW. The estimate is a comparison between attempts only. Its script and the
+attempts' databases were not kept, so the estimated figures of this record (the tables of
+the attempts and the per-attempt power and leakage in the text) cannot be repeated and stand
+as not reproducible. The kept layout was judged by the whole sign-off run below, whose figures
+can be repeated, not by ``signoff run --only power,slack`` on each trial.
 
 SLVT clock buffers
 ------------------

@@ -6,7 +6,7 @@ CELL_MODELS    = $(CHECK_DIR)/cells.v
 CELL_SUMMARY   = $(CHECK_DIR)/cells.json
 MACRO_MODELS   = $(foreach m,$(MACRO_NAMES),tb/models/$(m).v)
 RTL_MODELS     = $(sort $(wildcard tb/models/*.v))
-SYNTH_NETLIST_FILE = $(BUILD_DIR)/synth.v
+SYNTH_NETLIST_FILE = build/eco/synth.v
 PLACED_NETLIST = $(CHECK_DIR)/detail_place.v
 FINAL_NETLIST  = build/final/sru.v
 
@@ -52,16 +52,17 @@ check-scan-fault: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	  --chains $(SCAN_CHAINS) --pclk-chain $(SCAN_PCLK_CHAIN) --break-chain $(SCAN_FAULT_CHAIN)
 
 # Four-state reset: RTL, netlist, and a copy without one reset
-check-reset-rtl:
-	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
+# The RTL is that of the release, the patched copy.
+check-reset-rtl: eco-sources
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(ECO_RTL) --sim "$(check_sim)" \
 	  --work $(CHECK_DIR)/reset_rtl
 
 check-reset-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/reset_x.py --design $(CELL_MODELS) $(MACRO_MODELS) $(LAYOUT_NETLIST) \
 	  --sim "$(check_sim)" --work $(CHECK_DIR)/reset_netlist
 
-check-reset-fault:
-	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
+check-reset-fault: eco-sources
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(ECO_RTL) --sim "$(check_sim)" \
 	  --work $(CHECK_DIR)/reset_fault --seeds 1 --drop-reset $(RESET_FAULT)
 
 # Threshold voltage share
@@ -150,3 +151,11 @@ congestion-map: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/congestion_map.py --def $(BUILD_DIR)/final.def --congestion $(REPORTS_DIR)/congestion.rpt \
 	  --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(MACRO_LEF_DIR)/*.lef' \
 	  --out $(CHECK_DIR)/congestion.png --scale 3
+
+# Hold that each input needs against the mean clock arrival, from the hold
+# arcs of the timing models and the means in the functional constraints
+.PHONY: input-hold
+input-hold:
+	$(PYTHON) scripts/input_hold.py \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  --constraints $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_func_$(corner).sdc)
