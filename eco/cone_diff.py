@@ -399,7 +399,13 @@ def main():
                 references[net] = ["existing", [["port", pin]]]
                 return references[net]
             if new.is_leaf(cell):
-                references[net] = ["existing", [[name, pin]]]
+                # A register's output may also exist as buffered copies, which
+                # are offered beside it so that the nearest one can be taken
+                copies = [c for c in anchors.get(signature, []) if c != [name, pin]
+                          and (net, tuple(c)) not in refused_pairs][:63]
+                references[net] = ["existing", [[name, pin]] + copies]
+                for candidate in copies:
+                    used[(net, tuple(candidate))] = start.driver_net(*candidate)
                 return references[net]
             if not tie and signature in anchors and net not in refused:
                 candidates = [c for c in anchors[signature] if (net, tuple(c)) not in refused_pairs][:64]

@@ -51,12 +51,15 @@ release-start: $(BUILD_DIR)/eco.odb
 
 # Patch stage
 # It reads the routed database of release 1.1 and both synthesized netlists, and writes
-# the release 1.2 database, DEF and netlist.
+# the release 1.2 database, DEF and netlist. An input of a new cell whose driver lies
+# further away than ECO_FAR_INPUT_UM gets a buffer at the driver.
+export ECO_FAR_INPUT_UM = 40
+export ECO_FEED_BUFFER  = BUFx4_ASAP7_75t_R
 ECO_SETTINGS = ECO_NETLIST=$(abspath $(ECO_SYNTH)) ECO_START_NETLIST=$(RELEASE_START_DIR)/sru.v \
   ECO_CELL_SUMMARY=$(abspath $(CELL_SUMMARY)) PYTHON=$(PYTHON) MACRO_LEFS="$(MACRO_LEFS)"
 $(eval $(call stamp,functional_eco,eco/functional_eco.tcl eco/repair_hold.tcl eco/cone_diff.py scripts/netlist.py \
   $(BUILD_DIR)/eco.odb $(ECO_SYNTH) $(CELL_SUMMARY) $(RELEASE_START_SUMS) $(STAGE_INPUTS), \
-  $(SETTING_VALUES) $(ECO_SETTINGS)))
+  $(SETTING_VALUES) $(ECO_SETTINGS) ECO_FAR_INPUT_UM=$(ECO_FAR_INPUT_UM) ECO_FEED_BUFFER=$(ECO_FEED_BUFFER)))
 $(BUILD_DIR)/functional_eco.inputs: | $(ECO_SYNTH) $(CELL_SUMMARY)
 $(BUILD_DIR)/functional_eco.odb: $(BUILD_DIR)/functional_eco.inputs
 	cd $(RELEASE_START_DIR) && sha256sum -c $(abspath $(RELEASE_START_SUMS))

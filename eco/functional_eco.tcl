@@ -370,6 +370,42 @@ foreach choice $choices {
 }
 report_figure functional_eco_nearest_copies "$chosen_copies of [llength $choices] pins"
 
+# Buffer the far inputs of new cells at their drivers
+# A new gate can sit far from a register that it reads, whose output then
+# drives a long wire that the old logic had buffered.
+set far_um $::env(ECO_FAR_INPUT_UM)
+set feeds 0
+foreach inst [dict values $created] {
+  lassign [dict get $location $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![dict exists $before [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [pin_point $driver] dx dy
+    if {(abs($dx - $x) + abs($dy - $y)) / double($dbu) < $far_um} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_FEED_BUFFER) -load_pins $pin \
+      -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+      -buffer_name ${prefix}feed -net_name ${prefix}feed]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    dict set location $buffer_inst [list $dx $dy]
+    incr feeds
+  }
+}
+report_figure functional_eco_feed_buffers $feeds
+
 # Clock each new register from the leaf net of its nearest sibling
 # A sibling shares the register's clock in the new netlist: for a port
 # clock, any register whose leaf net is driven by a buffer of that clock's
@@ -474,10 +510,8 @@ foreach inst $new_insts {
 }
 
 # Time the new paths
-# The new nets have no wires yet, so every net takes the placement's
-# estimate here; the figures after routing come from extraction.
-estimate_parasitics -placement
-set new_names [lmap inst $new_insts {$inst getName}]
+# Unchanged nets keep the parasitics extracted from their wires, and the
+# timer estimates each net whose pins changed from the cells' places.
 set repair_ends {}
 foreach end $ends {
   lassign $end name pin reference new_register
