@@ -28,7 +28,7 @@
    localparam logic [7:0] IR_IDCODE = 8'h01;
    localparam logic [7:0] IR_MBIST_CTRL = 8'h02;
    localparam logic [7:0] IR_MBIST_STATUS = 8'h03;
-@@ -251,6 +268,38 @@
+@@ -251,6 +268,42 @@
    logic [13:0] stuck_flags;
    int stuck_from_ns;
  
@@ -46,6 +46,10 @@
 +  logic [31:0] frozen_value [7];
 +  bit frozen_known [7];
 +  realtime core_reset_rise_ns;
++  realtime freeze_armed_ns;
++  logic [31:0] rising_value [7];
++  bit rising_known [7];
++  realtime rising_from_ns;
 +  longint preset_fall_cycle;
 +
 +  // Windows in which the core takes a change of the counting state, and the chunks that
@@ -67,7 +71,7 @@
    // ------------------------------------------------------------------
    // Reporting
  
-@@ -387,6 +436,9 @@
+@@ -387,6 +440,9 @@
        last_checked = chunk;
        last_node_map = node_map;
        perf_ids_expected += 2 * chunk.expected_edges;
@@ -77,7 +81,7 @@
        if (message != "") begin
          fail($sformatf("chunk %s: %s", chunk.name, message));
        end else begin
-@@ -807,6 +859,327 @@
+@@ -807,6 +863,359 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -207,6 +211,8 @@
 +    freeze_strict = rst_n === 1'b1 &&
 +                    $realtime - core_reset_rise_ns > RELOAD_CLK * period_ns + RELOAD_PCLK * 10.0;
 +    count_window(cycle, cycle + pclk_in_cycles(FREEZE_TAKE_PCLK) + 2, !data[1], data[0]);
++    if (data[0])
++      rising_restart($realtime + (FREEZE_BOUND_PCLK + 8) * 10.0);
 +  endfunction
 +
 +  function automatic void freeze_status_read(bit frozen, int waited);
@@ -226,6 +232,7 @@
 +          freeze_latency_max = waited;
 +      end
 +      freeze_armed = 1'b1;
++      freeze_armed_ns = $realtime;
 +      freeze_waiting = 1'b0;
 +    end else begin
 +      if (freeze_armed)
@@ -237,6 +244,24 @@
 +        freeze_strict = 1'b0;
 +      end
 +    end
++  endfunction
++
++  // Between clears and resets a counter never reads lower than before, which also shows a
++  // snapshot taken between the wrap of a low half and its carry
++  function automatic void rising_restart(realtime from_ns);
++    foreach (rising_known[i])
++      rising_known[i] = 1'b0;
++    rising_from_ns = from_ns;
++  endfunction
++
++  function automatic void rising_read(int index, logic [31:0] value);
++    if ($realtime < rising_from_ns)
++      return;
++    if (rising_known[index] && value < rising_value[index])
++      fail($sformatf("%s reads %0d after %0d, with no clear or reset between", perf_name(index),
++                     value, rising_value[index]));
++    rising_known[index] = 1'b1;
++    rising_value[index] = value;
 +  endfunction
 +
 +  // Every read of one register in a freeze returns one value, and the seven fit one snapshot
@@ -274,8 +299,10 @@
 +          fail($sformatf("PERF_CTRL reads %h, FREEZE last written %0d", apb_prdata, freeze_field));
 +      end else if (apb_pwrite === 1'b0 && apb_paddr[11:2] == ADDR_STATUS[11:2]) begin
 +        freeze_status_read(apb_prdata[PERF_FROZEN_BIT], waited);
-+      end else if (apb_pwrite === 1'b0 && index >= 0 && index < 7 && freeze_armed) begin
-+        frozen_read(index, apb_prdata);
++      end else if (apb_pwrite === 1'b0 && index >= 0 && index < 7) begin
++        rising_read(index, apb_prdata);
++        if (freeze_armed)
++          frozen_read(index, apb_prdata);
 +      end
 +    end
 +  end
@@ -288,10 +315,12 @@
 +    foreach (frozen_known[i])
 +      frozen_known[i] = 1'b0;
 +    count_window(cycle, cycle + 2, 1'b1, 1'b1);
++    rising_restart(1.0e15);
 +  end
 +
 +  always @(posedge rst_n) begin
 +    core_reset_rise_ns = $realtime;
++    rising_restart($realtime + RELOAD_CLK * period_ns + (RELOAD_PCLK + FREEZE_BOUND_PCLK) * 10.0);
 +    if (freeze_field)
 +      count_window(cycle, cycle + RELOAD_CLK + pclk_in_cycles(RELOAD_PCLK) + 4, 1'b0, 1'b0);
 +  end
@@ -304,11 +333,14 @@
 +    foreach (frozen_known[i])
 +      frozen_known[i] = 1'b0;
 +    preset_fall_cycle = cycle;
++    rising_restart(1.0e15);
 +  end
 +
 +  // The update after preset_n carries FREEZE = 0 to the core
-+  always @(posedge preset_n)
++  always @(posedge preset_n) begin
 +    count_window(preset_fall_cycle, cycle + pclk_in_cycles(24), 1'b1, 1'b0);
++    rising_restart($realtime);
++  end
 +
 +  // One APB transfer from this edge on, so that the next can follow back to back
 +  task automatic apb_chained(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -342,7 +374,7 @@
 +  endtask
 +
 +  // Read STATUS back to back until PERF_FROZEN is 1, and after rst_n until it has been 0
-+  // first. The monitor judges the time.
++  // first, then the seven PERF registers at once. The monitor judges the time and the values.
 +  task automatic wait_perf_frozen(input real limit_ns, input string what);
 +    logic [31:0] data;
 +    bit aborted;
@@ -354,7 +386,11 @@
 +    @(posedge pclk);
 +    forever begin
 +      apb_chained(1'b0, ADDR_STATUS, 32'h0, data, aborted);
-+      if (aborted || (data[PERF_FROZEN_BIT] === 1'b1 && !freeze_need_fall))
++      if (!aborted && data[PERF_FROZEN_BIT] === 1'b1 && !freeze_need_fall)
++        foreach (PERF_ADDRESS[i])
++          if (!aborted)
++            apb_chained(1'b0, PERF_ADDRESS[i], 32'h0, data, aborted);
++      if (aborted || freeze_armed)
 +        break;
 +      if ($realtime - start > limit_ns) begin
 +        if (freeze_need_fall)
@@ -405,7 +441,7 @@
    // TAP driver
  
    task automatic tap_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
-@@ -1524,6 +1897,9 @@
+@@ -1524,6 +1933,9 @@
      sru_chunk chunk;
      sru_chunk second;
      int accepted_before;
@@ -415,7 +451,7 @@
      note("apb: reset values");
      apb_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
      apb_expect(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL reset");
-@@ -1664,6 +2040,116 @@
+@@ -1664,6 +2076,116 @@
      run_chunk(chunk, 20000);
      wait_clk(600);
      apb_expect(ADDR_STATUS, 32'h11, 32'h1F, "STATUS idle after chunks");
@@ -532,24 +568,29 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -1782,6 +2268,195 @@
+@@ -1782,6 +2304,269 @@
      set_limits(MAX_NODES, MAX_EDGES);
    endtask
  
 +  // rst_n alone while frozen. The core's copy of FREEZE and the counters return to 0, the
-+  // reload stops them again before s_edge_tready rises, and PERF_FROZEN falls and rises.
++  // APB side keeps the last copy while rst_n is low, the reload stops the counters again, and
++  // PERF_FROZEN falls and rises.
 +  task automatic frozen_rst_n();
 +    sru_chunk chunk;
 +    sru_chunk reuse;
 +    logic [31:0] held [7];
 +    logic [31:0] again [7];
++    logic [31:0] zero [7];
++    logic [31:0] status_first;
 +    logic [31:0] data;
 +    logic slave_error;
 +    int waits;
 +    bit aborted;
 +    real bound_ns;
 +    real back_ns;
-+    note("resets: rst_n alone while frozen, APB access in the first cycle after");
++    note("resets: rst_n alone while frozen, APB reads while it is low and just after");
++    foreach (zero[i])
++      zero[i] = 32'h0;
 +    start_traffic("frozen_at_rst_n", 1200, 1000, 100, chunk);
 +    perf_ctrl(PERF_FREEZE, "freeze before rst_n");
 +    read_perf(held);
@@ -559,17 +600,34 @@
 +    #(0.5 * period_ns);
 +    reuse = random_chunk("frozen_after_rst_n", 300, 350);
 +    send_chunk(reuse);
-+    #(3.5 * period_ns);
++
++    // No snapshot is taken while rst_n is low. PERF_FROZEN may fall already, since the reload
++    // can start before rst_n rises.
++    apb_read(ADDR_STATUS, status_first);
++    apb_read(ADDR_PERF_IDS, data);
++    if (data !== held[PERF_IDS_INDEX])
++      fail($sformatf("PERF_IDS %0d while rst_n is low, %0d frozen before it", data,
++                     held[PERF_IDS_INDEX]));
++    apb_read(ADDR_STATUS, data);
++    if (data[4:0] !== status_first[4:0])
++      fail($sformatf("STATUS %h and then %h while rst_n is low", status_first, data));
++    if (rst_n !== 1'b0)
++      fail("reads meant for the time rst_n is low ended after it");
++    @(posedge clk);
++    #(0.3 * period_ns);
 +    rst_n = 1'b1;
-+    apb_access(1'b0, ADDR_PERF_CTRL, 32'h0, data, slave_error, waits, aborted);
-+    if (aborted || slave_error !== 1'b0 || waits != 0 || data !== PERF_FREEZE)
-+      fail($sformatf("first APB read after rst_n: PERF_CTRL %h pslverr %b waits %0d", data,
-+                     slave_error, waits));
++
++    // The first read after rst_n still returns the copy from before it
++    apb_access(1'b0, ADDR_PERF_IDS, 32'h0, data, slave_error, waits, aborted);
++    if (aborted || slave_error !== 1'b0 || waits != 0 || data !== held[PERF_IDS_INDEX])
++      fail($sformatf("first APB read after rst_n: PERF_IDS %0d pslverr %b waits %0d, held %0d",
++                     data, slave_error, waits, held[PERF_IDS_INDEX]));
++    apb_expect(ADDR_PERF_CTRL, PERF_FREEZE, 32'hFFFFFFFF, "PERF_CTRL just after rst_n");
 +
 +    // The reload stops the counters within its bound, and a fresh snapshot follows
 +    bound_ns = RELOAD_CLK * period_ns + (RELOAD_PCLK + FREEZE_BOUND_PCLK) * 10.0;
 +    wait_perf_frozen(bound_ns, "freeze after rst_n");
-+    back_ns = $realtime - core_reset_rise_ns;
++    back_ns = freeze_armed_ns - core_reset_rise_ns;
 +    if (freeze_armed) begin
 +      if (back_ns > bound_ns)
 +        fail($sformatf("STATUS.PERF_FROZEN back %0.1f ns after rst_n rose, bound %0.1f ns", back_ns,
@@ -585,8 +643,8 @@
 +        fail($sformatf("%s %0d after rst_n while frozen", perf_name(i), held[i]));
 +    if (held[PERF_IDS_INDEX] != 0)
 +      fail($sformatf("PERF_IDS %0d after rst_n while frozen", held[PERF_IDS_INDEX]));
-+    if (held[PERF_BUSY_INDEX] != SWEEP_BANK_CYCLES)
-+      fail($sformatf("PERF_BANK_BUSY %0d after rst_n while frozen, expected the sweep (%0d)",
++    if (held[PERF_BUSY_INDEX] > SWEEP_BANK_CYCLES)
++      fail($sformatf("PERF_BANK_BUSY %0d after rst_n while frozen, above the sweep (%0d)",
 +                     held[PERF_BUSY_INDEX], SWEEP_BANK_CYCLES));
 +    if (held[PERF_CYCLES_INDEX] > 2)
 +      fail($sformatf("PERF_CYCLES %0d after rst_n while frozen, reloaded before s_edge_tready",
@@ -606,6 +664,24 @@
 +    if (data != held[PERF_IDS_INDEX] + 2 * chunk.expected_edges)
 +      fail($sformatf("PERF_IDS %0d after unfreezing, expected %0d", data,
 +                     held[PERF_IDS_INDEX] + 2 * chunk.expected_edges));
++
++    // CLEAR and FREEZE written in the first cycle after rst_n, carried by the reload or after it
++    note("resets: CLEAR and FREEZE written in the first cycle after rst_n");
++    start_traffic("cleared_at_rst_n", 1200, 1000, 100, chunk);
++    perf_ctrl(PERF_FREEZE, "freeze before the second rst_n");
++    pulse_core_reset(0.3);
++    apb_access(1'b1, ADDR_PERF_CTRL, PERF_CLEAR | PERF_FREEZE, data, slave_error, waits, aborted);
++    if (aborted || slave_error !== 1'b0 || waits != 0)
++      fail($sformatf("first APB write after rst_n: pslverr %b waits %0d", slave_error, waits));
++    wait_perf_frozen(bound_ns, "freeze after a CLEAR in the first cycle after rst_n");
++    read_perf(held);
++    expect_perf(held, zero, "after CLEAR and FREEZE in the first cycle after rst_n");
++    chunk = random_chunk("cleared_after_rst_n", 200, 250);
++    run_chunk(chunk, 20000);
++    wait_pclk(40);
++    read_perf(again);
++    expect_perf(again, zero, "after a chunk, cleared and frozen since rst_n");
++    perf_ctrl(32'h0, "unfreeze after the second rst_n");
 +  endtask
 +
 +  // preset_n alone while frozen. FREEZE and PERF_FROZEN return to 0, and the counters run on
@@ -684,6 +760,30 @@
 +    logic [31:0] held [7];
 +    logic [31:0] again [7];
 +    logic [17:0] status;
++    logic [31:0] data;
++    logic slave_error;
++    int waits;
++    bit aborted;
++    logic [31:0] busy_before;
++    note("resets: BIST accesses are not counted, and the sweep after an aborted run is");
++    wait_pclk(40);
++    apb_read(ADDR_PERF_BANK_BUSY, busy_before);
++    mbist_request(1'b1);
++    #(2000);
++    mbist_status(status);
++    if (status[0] !== 1'b1)
++      fail($sformatf("BIST not busy 2 us after the request (status %b)", status));
++    apb_expect(ADDR_PERF_BANK_BUSY, busy_before, 32'hFFFFFFFF, "PERF_BANK_BUSY in a BIST run");
++    mbist_request(1'b0);
++    #(2000);
++    mbist_status(status);
++    if (status[1] !== 1'b1 || status[3] !== 1'b1 || status[0] !== 1'b0)
++      fail($sformatf("after the request fell: BIST status busy %b done %b aborted %b", status[0],
++                     status[1], status[3]));
++    wait_pclk(40);
++    apb_expect(ADDR_PERF_BANK_BUSY, busy_before + SWEEP_BANK_CYCLES, 32'hFFFFFFFF,
++               "PERF_BANK_BUSY after an aborted BIST run and its sweep");
++
 +    note("resets: FREEZE written in a BIST run, then trst_n alone while frozen");
 +    mbist_request(1'b1);
 +    #(2000);
@@ -701,8 +801,18 @@
 +    trst_n = 1'b0;
 +    #(1.0);
 +    trst_n = 1'b1;
-+    @(posedge tck);
-+    read_idcode("IDCODE in the first cycle after trst_n while frozen");
++    fork
++      begin
++        @(posedge tck);
++        read_idcode("IDCODE in the first cycle after trst_n while frozen");
++      end
++      begin
++        apb_access(1'b0, ADDR_PERF_CTRL, 32'h0, data, slave_error, waits, aborted);
++        if (aborted || slave_error !== 1'b0 || waits != 0 || data !== PERF_FREEZE)
++          fail($sformatf("first APB read after trst_n: PERF_CTRL %h pslverr %b waits %0d", data,
++                         slave_error, waits));
++      end
++    join
 +    #(2000);
 +    mbist_status(status);
 +    if (status[1] !== 1'b1 || status[3] !== 1'b1 || status[0] !== 1'b0)
@@ -728,7 +838,7 @@
    task automatic test_resets();
      sru_chunk chunk;
      sru_chunk reuse;
-@@ -1964,6 +2639,12 @@
+@@ -1964,6 +2749,12 @@
      wait_pclk(40);
      chunk = random_chunk("after_scan_mode_reset", 500, 950);
      run_chunk(chunk, 30000);
@@ -741,7 +851,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2442,6 +3123,39 @@
+@@ -2442,6 +3233,39 @@
    // ------------------------------------------------------------------
    // Random mixes
  
@@ -781,7 +891,7 @@
    task automatic test_random();
      sru_chunk chunk;
      int edges;
-@@ -2456,7 +3170,17 @@
+@@ -2456,7 +3280,17 @@
      bit [3:0] mask;
      logic [31:0] src [4];
      logic [31:0] dst [4];
@@ -799,7 +909,7 @@
      total_edges = 0;
      count = 0;
      reset_at = 2 + rand_below(6);
-@@ -2510,12 +3234,21 @@
+@@ -2510,12 +3344,21 @@
        count++;
      end
      wait_checked(80000, "random");
@@ -821,7 +931,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2591,6 +3324,23 @@
+@@ -2591,6 +3434,25 @@
      apb_lock = 1'b0;
      perf_ids_expected = 0;
      config_defaults();
@@ -838,6 +948,8 @@
 +    foreach (frozen_known[i])
 +      frozen_known[i] = 1'b0;
 +    core_reset_rise_ns = 0.0;
++    freeze_armed_ns = 0.0;
++    rising_restart(0.0);
 +    preset_fall_cycle = 0;
 +    random_ctrl_on = 1'b0;
 +    random_ctrl_done = 1'b0;
@@ -845,7 +957,7 @@
  
      // Read the plusargs
      if (!$value$plusargs("test=%s", test_name))
-@@ -2676,6 +3426,10 @@
+@@ -2676,6 +3538,10 @@
      endcase
  
      wait_checked(60000, "end of test");

@@ -903,6 +903,232 @@ def print_throughput(args):
     return 0
 
 
+# Performance counters and their freeze
+
+PERF_NAMES = ("PERF_CYCLES", "PERF_IDS", "PERF_BANK_BUSY", "PERF_REPLAY_ARB",
+              "PERF_REPLAY_COLL", "PERF_REPLAY_CREDIT", "PERF_STALL")
+PERF_CLEAR = 0x1
+PERF_FREEZE = 0x2
+SWEEP_BANK_CYCLES = SLOTS
+
+
+class PerfCounters:
+    """The seven PERF counters with PERF_CTRL.FREEZE and CLEAR, one handshake at a time.
+
+    write() is an APB write of PERF_CTRL, take() the core taking the transfer that carries
+    it, count() the events of some core cycles and copy() one status snapshot reaching the
+    APB side.
+    """
+
+    def __init__(self):
+        self.freeze = 0
+        self.core_freeze = 0
+        self.pending = None
+        self.counters = [0] * len(PERF_NAMES)
+        self.values = [0] * len(PERF_NAMES)
+        self.frozen = 0
+
+    def write(self, value):
+        # Writes before the core takes a transfer merge, and CLEAR stays if any of them set it
+        merged = self.pending & PERF_CLEAR if self.pending is not None else 0
+        self.freeze = (value & PERF_FREEZE) >> 1
+        self.pending = (value & (PERF_FREEZE | PERF_CLEAR)) | merged
+        self.frozen = 0
+
+    def take(self):
+        if self.pending is None:
+            return
+        if self.pending & PERF_CLEAR:
+            self.counters = [0] * len(PERF_NAMES)
+        self.core_freeze = (self.pending & PERF_FREEZE) >> 1
+        self.pending = None
+
+    def count(self, events):
+        if self.core_freeze:
+            return
+        self.counters = [(value + events.get(name, 0)) & 0xFFFFFFFF
+                         for name, value in zip(PERF_NAMES, self.counters)]
+
+    def copy(self):
+        self.values = list(self.counters)
+        self.frozen = int(self.freeze and self.core_freeze and self.pending is None)
+
+    def core_reset(self):
+        # The core asks for the configuration again, which carries FREEZE but no CLEAR. The
+        # reload restarts the wait for a fresh snapshot, as a write does.
+        self.counters = [0] * len(PERF_NAMES)
+        self.core_freeze = 0
+        self.pending = self.freeze << 1
+        self.frozen = 0
+
+    def apb_reset(self):
+        self.freeze = 0
+        self.frozen = 0
+        self.values = [0] * len(PERF_NAMES)
+        self.pending = 0
+
+    def read(self, name):
+        return self.values[PERF_NAMES.index(name)]
+
+    def read_ctrl(self):
+        return self.freeze << 1
+
+
+class LeakyPerfCounters(PerfCounters):
+    """Counters that go on counting while frozen, for the self-test of the freeze checks."""
+
+    def count(self, events):
+        frozen = self.core_freeze
+        self.core_freeze = 0
+        super().count(events)
+        self.core_freeze = frozen
+
+
+def freeze_faults(counters, seed, steps=400):
+    """Drive random traffic and PERF_CTRL writes, and check what a reader may rely on."""
+    generator = random.Random(seed)
+    faults = []
+    held = None
+    total = 0
+    for _ in range(steps):
+        action = generator.randrange(6)
+        if action == 0:
+            value = generator.choice((0x0, PERF_FREEZE, PERF_FREEZE, PERF_CLEAR | PERF_FREEZE,
+                                      PERF_CLEAR))
+            counters.write(value)
+            held = None
+            if counters.read_ctrl() != value & PERF_FREEZE:
+                faults.append("PERF_CTRL reads %x after %x" % (counters.read_ctrl(), value))
+        elif action == 1:
+            if counters.pending is not None and counters.pending & PERF_CLEAR:
+                total = 0
+            counters.take()
+        elif action in (2, 3):
+            ids = generator.randrange(16)
+            if not counters.core_freeze:
+                total += ids
+            counters.count({"PERF_CYCLES": 1, "PERF_IDS": ids, "PERF_BANK_BUSY": 8})
+        else:
+            counters.copy()
+        if counters.frozen:
+            if not counters.freeze:
+                faults.append("PERF_FROZEN while FREEZE is 0")
+            if held is None:
+                held = list(counters.values)
+                if counters.read("PERF_IDS") != total & 0xFFFFFFFF:
+                    faults.append("frozen PERF_IDS %d, %d counted" % (counters.read("PERF_IDS"),
+                                                                      total))
+            elif counters.values != held:
+                faults.append("frozen values moved from %s to %s" % (held, counters.values))
+        if faults:
+            break
+    return faults
+
+
+def perf_selftest(seeds):
+    """Directed cases of the interface document, then random ones, then a broken model."""
+    faults = []
+    one = {"PERF_CYCLES": 1, "PERF_IDS": 2, "PERF_BANK_BUSY": 3}
+
+    # Counted until the core takes FREEZE, held after, and counted on from there
+    counters = PerfCounters()
+    counters.count(one)
+    counters.write(PERF_FREEZE)
+    counters.count(one)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.frozen != 1 or counters.read("PERF_IDS") != 4:
+        faults.append("freeze: PERF_FROZEN %d PERF_IDS %d" % (counters.frozen,
+                                                              counters.read("PERF_IDS")))
+    counters.write(0)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.frozen != 0 or counters.read("PERF_IDS") != 6:
+        faults.append("unfreeze: PERF_FROZEN %d PERF_IDS %d" % (counters.frozen,
+                                                                counters.read("PERF_IDS")))
+
+    # CLEAR and FREEZE in one write, then CLEAR while frozen
+    counters.write(PERF_CLEAR | PERF_FREEZE)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.values != [0] * len(PERF_NAMES) or counters.read_ctrl() != PERF_FREEZE:
+        faults.append("clear and freeze: %s" % counters.values)
+    counters.write(0)
+    counters.take()
+    counters.count(one)
+    counters.write(PERF_FREEZE)
+    counters.take()
+    counters.write(PERF_CLEAR | PERF_FREEZE)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.values != [0] * len(PERF_NAMES) or not counters.frozen:
+        faults.append("clear while frozen: %s" % counters.values)
+
+    # Writes merged before the core takes them: CLEAR stays, and 0x2, 0x0, 0x2 never run
+    counters.write(0)
+    counters.take()
+    counters.count(one)
+    counters.write(PERF_CLEAR | PERF_FREEZE)
+    counters.write(PERF_FREEZE)
+    counters.take()
+    counters.write(0)
+    counters.write(PERF_FREEZE)
+    counters.count(one)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.values != [0] * len(PERF_NAMES) or not counters.frozen:
+        faults.append("merged writes: PERF_FROZEN %d values %s" % (counters.frozen,
+                                                                 counters.values))
+
+    # rst_n: counters and the core's FREEZE return to 0, and the sweep counts until the reload
+    # freezes them again, here after 22 of its 256 cycles
+    counters.write(0)
+    counters.take()
+    counters.count(one)
+    counters.write(PERF_FREEZE)
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    counters.core_reset()
+    if counters.frozen or counters.read("PERF_IDS") != 2:
+        faults.append("rst_n: PERF_FROZEN %d, PERF_IDS %d before the first copy"
+                      % (counters.frozen, counters.read("PERF_IDS")))
+    counters.count({"PERF_BANK_BUSY": 176})
+    counters.copy()
+    if counters.frozen:
+        faults.append("rst_n: PERF_FROZEN 1 before the reload was taken")
+    counters.take()
+    counters.count({"PERF_BANK_BUSY": SWEEP_BANK_CYCLES - 176})
+    counters.copy()
+    if (not counters.frozen or counters.read_ctrl() != PERF_FREEZE
+            or counters.read("PERF_BANK_BUSY") != 176 or counters.read("PERF_IDS") != 0):
+        faults.append("rst_n: PERF_FROZEN %d values %s" % (counters.frozen, counters.values))
+
+    # preset_n: FREEZE and PERF_FROZEN return to 0, the counters run on from their values
+    counters.apb_reset()
+    if counters.read_ctrl() or counters.frozen or counters.read("PERF_BANK_BUSY"):
+        faults.append("preset_n: PERF_CTRL %x PERF_FROZEN %d" % (counters.read_ctrl(),
+                                                               counters.frozen))
+    counters.take()
+    counters.count(one)
+    counters.copy()
+    if counters.read("PERF_BANK_BUSY") != 176 + 3:
+        faults.append("preset_n: PERF_BANK_BUSY %d" % counters.read("PERF_BANK_BUSY"))
+
+    for seed in range(seeds):
+        found = freeze_faults(PerfCounters(), seed)
+        if found:
+            faults.append("seed %d: %s" % (seed, found[0]))
+    if not any(freeze_faults(LeakyPerfCounters(), seed) for seed in range(seeds)):
+        faults.append("the freeze checks passed counters that count while frozen")
+    return faults
+
+
 # Command line
 
 def command_hash(args):
@@ -1015,6 +1241,10 @@ def command_selftest(args):
         print("selftest pipeline seed %d: %d nodes in the table: %s"
               % (seed, len(pairs), "ok" if not faults else "; ".join(faults)))
         failures += bool(faults)
+    # Counter freeze
+    faults = perf_selftest(args.seeds)
+    print("selftest counter freeze: %s" % ("ok" if not faults else "; ".join(faults)))
+    failures += bool(faults)
     print("SELFTEST %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 
