@@ -74,7 +74,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.inputs
 $(BUILD_DIR)/detail_place.def: $(BUILD_DIR)/detail_place.odb
 
 # Picture of the routed design
-$(eval $(call stamp,route_picture,flow/picture.tcl $(FINAL_DIR)/$(DESIGN_NAME).def $(COMMON_INPUTS)))
+$(eval $(call stamp,route_picture,flow/picture.tcl build/final/$(DESIGN_NAME).def $(COMMON_INPUTS)))
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/route_picture.inputs
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(RESULTS_DIR)/route.png \
 	  $(call viewer_command,flow/picture.tcl,$(LOG_DIR)/route_picture.log) > /dev/null \

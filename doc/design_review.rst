@@ -4,7 +4,9 @@ Bacolod-SRU design review
 The plan was reviewed twice before design work, against the requirements alone. A third review
 read the repository and its records after the first whole sign-off run, without running the
 flow, and gave R3-1 to R3-6. A review of release 1.0, rebuilt from a fresh clone, gave R5-1 to
-R5-4. Each finding below was worked as a concrete failing case. The
+R5-4. The counter freeze of release 1.2 changed the architecture, and its plan was reviewed
+against the requirements and the changed documents alone, which gave E-1 to E-11. A review
+of release 1.1 gave R6-1 to R6-6. Each finding below was worked as a concrete failing case. The
 specification carries every fix, and the last column names the test or run that covers it.
 Test names are the testbench runs (``+test=NAME``), and runs are the records under ``runs/``.
 
@@ -240,3 +242,138 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
        the scan test does not reach. The specification states the three rules.
      - Scan stage figures ``sync_first_stages`` and ``unscanned_flops``; ``scan_shift`` on
        8 of 8 chains
+   * - E-1
+     - While frozen with ``PERF_FROZEN`` = 1, ``rst_n`` low for 4 ``clk`` cycles between two status
+       rounds resets the counters and the core's freeze. The reload freezes them again before
+       the next snapshot, so no copy carries the core's mark of 0, and the registers change from
+       the old set to a new one while ``PERF_FROZEN`` stays 1.
+     - medium
+     - The APB side restarts its wait when the reload after a core reset starts, as for a
+       write to ``PERF_CTRL``, and ``PERF_FROZEN`` rises only after a snapshot requested after
+       the reload's acknowledge. The interface document states that ``rst_n`` must not assert
+       alone while software reads frozen counters, since a reset that falls between two reads
+       can still go unseen.
+     - ``resets`` (``rst_n`` alone while frozen, first access after it); the bench's freeze
+       monitor, which fails any read after ``PERF_FROZEN`` that does not fit one snapshot
+   * - E-2
+     - The plan said that a ``CLEAR`` acts in the first cycle of the freeze. Written as 0x3
+       one cycle after a low half wrapped, a carry still in flight would have left a counter at
+       0x00010000.
+     - medium
+     - The counters clear both halves and the carry register in one cycle, ahead of any
+       increment, and the interface document says so. No test aims a write at the cycle of a
+       wrap, which the testbench cannot see.
+     - ``apb`` (0x3 in lookup reads 0 in all seven); the wrap cycle itself is not tested
+   * - E-3
+     - The plan's reset lengths counted only the core side. A 4-cycle ``rst_n`` that ends as the
+       APB side copies a snapshot would, if the hold register reset and captured again, give
+       the copy a torn set.
+     - medium
+     - The snapshot hold register and both acknowledges have no reset, as the specification
+       now states, so a copy in flight is never torn. No RTL change.
+     - ``resets`` (each reset at its minimum length, early, mid and late in a transfer)
+   * - E-4
+     - With ``FREEZE`` = 1, the table sweep after ``rst_n`` is counted only until the reload
+       freezes the counters again, so ``PERF_BANK_BUSY`` does not read 2,048 as the plan said.
+     - low
+     - The interface document gives the range, 0 to 2,048.
+     - ``resets``
+   * - E-5
+     - A write of ``FREEZE`` followed by ``rst_n`` low for 100 cycles breaks the stated bounds of
+       12 and 32 ``pclk`` cycles.
+     - low
+     - The bounds count from the last write with no reset in between, and a second bound
+       counts from the rise of ``rst_n``.
+     - ``apb``, ``resets`` and ``random``: the monitor fails a ``PERF_FROZEN`` later than the
+       bound, and ``FIGURE freeze_latency_pclk`` gives the longest seen
+   * - E-6
+     - 0x2, 0x0 and 0x2 written two cycles apart can reach the core as 0x2 alone, and the plan
+       did not say so.
+     - low
+     - The interface document states the merge rule of the configuration transfer and the
+       loss of a ``CLEAR`` written just before ``preset_n``.
+     - ``random`` (``PERF_CTRL`` written at random times in traffic, judged by the monitor)
+   * - E-7
+     - The plan said that after 0x2 a write of 0x1 clears and keeps the counters at 0. It
+       writes ``FREEZE`` = 0 and lets them run.
+     - low
+     - The interface document says to write 0x3 to clear while frozen.
+     - ``apb`` (``CLEAR`` alone while frozen clears and lets the counters run)
+   * - E-8
+     - The first read after ``rst_n`` rises returns the copy from before the reset, possibly
+       with ``PERF_FROZEN`` = 1, and the plan did not say so.
+     - low
+     - The interface document states it, and that a write in that cycle joins the reload.
+     - ``resets`` (access in the first cycle after ``rst_n``)
+   * - E-9
+     - The plan did not say whether BIST accesses count in ``PERF_BANK_BUSY``.
+     - low
+     - They do not. The sweep after each run counts 2,048 while the counters run.
+     - ``resets`` (``FREEZE`` written in a BIST run, which then ends by ``trst_n``: neither the
+       run nor the sweep is counted); a run with the counters running is not checked
+   * - E-10
+     - A second write of 0x2 while frozen drops ``PERF_FROZEN`` for up to 29 cycles, although
+       every value that a read returns was taken frozen.
+     - low
+     - Kept as written: any write to ``PERF_CTRL`` restarts the wait, which E-1's fix also uses.
+       The interface document states it.
+     - ``apb``
+   * - E-11
+     - A snapshot taken between a low half's wrap and its carry would read 65,536 low.
+     - low
+     - None needed: a snapshot waits until no carry is in flight, as in release 1.1. The
+       interface document now says so.
+     - None beyond the existing counter reads; a wrap is not reached in a bench run
+   * - R6-1
+     - The specification said that the 20 ps skew bound holds for each tree that the tree
+       builder makes, and no run measured skew tree by tree on the final layout.
+     - medium
+     - ``make clock-report`` traces the eight tap trees and 531 clock-gate trees of ``clk`` and
+       gives each tree's skew at SS and FF. On release 1.1 the largest is 21.8 ps at SS (the
+       tap tree of slice 5 and one gate tree of slice 2, both 1.8 ps over) and 14.5 ps at FF.
+       The skew within a slice, up to 116 ps at SS, is an offset between trees that cover the
+       same area, caused by free branches padded against the held gated trees. It stays open,
+       since the ECO keeps the tree.
+     - ``make clock-report`` on each layout; ``functional-eco``
+   * - R6-2
+     - The tree attempts of record ``power-recovery`` were compared by a power estimate whose
+       script was not kept, so those figures cannot be repeated.
+     - low
+     - The script and the attempts' databases are lost, so the record marks those figures as
+       not reproducible. The kept tree's figures come from the whole sign-off run.
+     - ``power-recovery``
+   * - R6-3
+     - At global route of 080a864 the branch hold repair placed 1,023 cells, then none, then
+       465 for the same ends. The router fails to read the points of the 1,024th to 2,047th
+       path end found in one session, and the repair took each such end for one without setup
+       room.
+     - medium
+     - The ECO's repair reads each point through the point's own method, stops with an error
+       on a path it cannot read, reports why ends are left, and takes an optional list of end
+       pins. At that global route it closes in three passes (1,508, 43 and 3 ends). The frozen
+       flow keeps the old procedure, so that release 1.1 rebuilds unchanged.
+     - ``hold-repair-paths``; ``functional-eco``
+   * - R6-4
+     - The release 1.1 run rebuilt from the clock tree on at two later commits, so it was not
+       a build from empty at its own commit.
+     - low
+     - The release 1.2 run starts from an empty build folder at the release commit.
+     - ``release-1.2``
+   * - R6-5
+     - The timing model is written without port drivers and reads hold slack of -8.9 ps at SS
+       and -4.7 ps at FF on three and four edge-stream inputs into lanes 3 and 4, against the
+       constraints' minimum input delay.
+     - medium
+     - The integration notes give, for each input group and corner, the hold beyond the mean
+       clock arrival from the models' own arcs (``make input-hold``), and the variation that
+       the nominal arcs leave out. Held to the mean arrival, every input meets hold by at
+       least 12.8 ps at SS and 9.7 ps at FF. No repair was made, because the ECO changes no
+       input path.
+     - ``make input-hold``; ``release-1.2``
+   * - R6-6
+     - Two builds of the same DEF wrote GDS files with different checksums, since the header
+       carries the date and time of the build.
+     - low
+     - The stream is written with zero dates in the library and cell headers, so the same
+       layout gives the same file.
+     - ``release-1.2`` (two builds, one checksum)

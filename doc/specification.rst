@@ -695,8 +695,14 @@ timing repair. The ECO moves the clock of a port register that lies more than 42
 mean at SS by one threshold of the clock gate ahead of it or the buffer that clocks it. In
 release 1.1 the slice taps lie within 14.9 ps at SS, the port registers within 39.8 ps of the
 mean, and skew within a slice reaches 121 ps at SS, against 78 ps in release 1.0. The 20 ps
-bound holds for each tree that the tree builder makes, not across the gated and free
-registers of a slice, and is not met there in either release. The tree's 2,971 buffers draw 7.0 mW on the
+bound is the tree builder's aim for each tree that it makes, not a bound across the gated and
+free registers of a slice, and it is not met there in either release. ``make clock-report``
+measures it tree by tree on the final layout: on release 1.1 the largest skew within one of
+the 8 tap trees and 531 gate trees is 21.8 ps at SS, in one tap tree and one gate tree, and
+14.5 ps at FF, so the aim is missed by 1.8 ps in two trees at SS. The skew within a slice is
+an offset between trees that cover the same area, from free branches padded against the held
+gated trees. The functional ECO of release 1.2 keeps the tree, so the fix waits for a release
+that builds it again. The tree's 2,971 buffers draw 7.0 mW on the
 power-virus window, against 9.4 mW for the 2,447 of release 1.0, 1,813 of them SLVT.
 
 Scan chains are stitched one gated clock net at a time, so that consecutive flops share their
