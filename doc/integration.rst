@@ -8,13 +8,38 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.1, the layout built from commit 080a864. Its figures come from
-the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit
-with an empty build folder: the whole sign-off run with the release bars, the project's own
-checks (``make checks clock-report``) and ``make views check-views``, recorded in
-``release-1.1`` under ``runs/``. Release 1.1 has the same RTL, outline, pins, macro places and
-grid as release 1.0; its clock tree, hold repair and thresholds were rebuilt for power (record
-``power-recovery``).
+This guide describes release 1.2, commit 66bc350. Its figures come from the release
+run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit with an
+empty build folder: the flow from the RTL to the routed database of release 1.1, the
+functional ECO of release 1.2 on that database, the whole sign-off run with the release bars,
+the project's own checks (``make checks clock-report``) and ``make views check-views``,
+recorded in ``release-1.2`` under ``runs/``.
+
+What changed in release 1.2
+---------------------------
+
+Release 1.2 adds a freeze of the seven ``PERF`` counters, so that software can read a
+consistent set while traffic runs. It is a functional ECO on the routed database of release
+1.1: the outline, pins, macros, grid, clock tree and every cell of release 1.1 keep their
+places, 110 cells were added and 50 that drove nothing were removed (record
+``functional-eco``). For software:
+
+- ``PERF_CTRL`` (0x03C) is now read and write. Bit 1, ``FREEZE``, holds the counters while it
+  is 1. Bit 0, ``CLEAR``, keeps its meaning and reads 0.
+- ``STATUS`` bit 5, ``PERF_FROZEN``, is 1 once every ``PERF`` value that a read can return was
+  taken with the counters stopped.
+- ``ID`` reads 0x53520002 (0x53520001 in releases 1.0 and 1.1).
+
+To read a consistent set, write ``PERF_CTRL`` = 0x2, poll ``STATUS`` until bit 5 is 1 (at most 32
+``pclk`` cycles), read the seven counters, and write ``PERF_CTRL`` = 0x0. Write 0x3 to clear and
+freeze in one write. Do not assert ``rst_n`` alone while software reads frozen counters. The
+interface document (section Counter freeze) gives the rules in full, with what each reset does
+to the freeze.
+
+Nothing changed at the pins: ports, pin shapes and places, clocks, memories and the test
+access are those of release 1.1, and so is every port budget. The hand-off views were written
+again from the patched layout. Their timing at the ports differs from release 1.1's only as the
+release record shows.
 
 Placement
 ---------
@@ -132,21 +157,21 @@ of the strip and a balanced tree to the eight slices.
    * - ``clk``
      - 1 ns, 10 ns in shift
      - 505.6 ps
-     - 470.0 to 541.2 ps
+     - 469.1 to 542.1 ps
      - 310.3 ps
      - 289.3 to 331.3 ps
    * - ``pclk``
      - 10 ns
-     - 145.9 ps
-     - 134.7 to 157.0 ps
-     - 84.1 ps
-     - 78.2 to 90.0 ps
+     - 148.7 ps
+     - 137.3 to 160.1 ps
+     - 85.4 ps
+     - 79.7 to 91.2 ps
    * - ``tck``
      - 40 ns
-     - 138.6 ps
-     - 128.0 to 149.1 ps
-     - 83.3 ps
-     - 77.6 to 89.0 ps
+     - 138.7 ps
+     - 128.4 to 149.1 ps
+     - 83.4 ps
+     - 77.7 to 89.1 ps
 
 The mean is taken over every register that the clock reaches, without the SRAMs and clock
 gates, in the functional mode. The port budgets count from the register nearest that mean,
@@ -158,6 +183,93 @@ built of LVT buffers to a leaf slew of 48 ps at SS; the clock-pin slew is at mos
 TT against the 60 ps allowed. Sign-off uses
 30 ps of setup and 8 ps of hold uncertainty on every clock, with 5% on-chip variation and 10%
 on the SRAMs' own delays.
+
+Input hold
+~~~~~~~~~~
+
+The timing models give every timed input a hold arc against the rising edge of its clock at
+the block's clock pin (``hold_rising`` in ``sru_slow.lib`` and ``sru_fast.lib``). The table
+takes the latest arc of each group of inputs and subtracts the mean clock arrival given under
+Clocks. A negative figure is the time by which the input may change before that mean arrival.
+``make input-hold`` prints the table from the views in ``build/final``, and ``VIEW_DIR`` names
+another folder of views.
+
+.. list-table:: Hold beyond the mean clock arrival, from the hold arcs of the release 1.2 models
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Inputs
+     - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``s_edge_tdata``
+     - ``clk``
+     - -66.2
+     - -43.3
+   * - ``s_edge_tkeep``
+     - ``clk``
+     - -123.7
+     - -61.1
+   * - ``s_edge_tvalid``
+     - ``clk``
+     - -119.2
+     - -69.1
+   * - ``s_edge_tlast``
+     - ``clk``
+     - -250.3
+     - -116.0
+   * - ``m_node_tready``
+     - ``clk``
+     - -135.0
+     - -73.0
+   * - ``m_csr_tready``
+     - ``clk``
+     - -136.4
+     - -66.7
+   * - ``apb_paddr``
+     - ``pclk``
+     - -133.8
+     - -64.6
+   * - ``apb_pwdata``
+     - ``pclk``
+     - -93.6
+     - -45.7
+   * - ``apb_psel``
+     - ``pclk``
+     - -103.2
+     - -46.4
+   * - ``apb_penable``
+     - ``pclk``
+     - -190.6
+     - -93.0
+   * - ``apb_pwrite``
+     - ``pclk``
+     - -172.4
+     - -80.6
+   * - ``tms``
+     - ``tck``
+     - -204.1
+     - -96.6
+   * - ``tdi``
+     - ``tck``
+     - -203.1
+     - -91.9
+
+The arcs are nominal. They hold neither the 5% on-chip variation nor the 8 ps hold
+uncertainty of sign-off, and they were written with sharp edges on every pin. The final
+netlist was timed with its parasitics under the functional constraints without the port
+drivers, as in the session that writes the models (on the layout of release 1.1, whose input
+paths on ``clk`` the ECO of release 1.2 left as they were; the arcs above are the same in both).
+At the worst input, ``s_edge_tdata[97]`` into lane 3, variation and uncertainty make the hold
+39.5 ps later than its arc at SS and 27.0 ps later at FF. The means under Clocks were measured with a BUFx2 driving the clock pin,
+and with a sharp edge on ``clk`` the registers are clocked 13.9 ps earlier at SS and 6.5 ps
+earlier at FF. With all of this taken in, every input that is held until the mean arrival
+meets hold by at least 12.8 ps at SS and 9.7 ps at FF. Keep to that rule, because the arcs
+alone leave out the block's own variation.
+
+The resets, ``scan_en`` and ``scan_mode`` have no arc, nor have the inputs that nothing reads
+(``apb_paddr[1:0]``, 20 bits of ``apb_pwdata`` and 28 bits of ``s_edge_tkeep``). The models also
+carry arcs on ``scan_in``, which matter in shift mode only and are left out of the table.
 
 Resets
 ------
@@ -257,9 +369,11 @@ the release run.
 Scan
 ----
 
-The block has eight chains, stitched by location, which hold 17,877 of its 17,977 flops.
+The block has eight chains, stitched by location, which hold 17,887 of its 17,987 flops. The
+ten flops that release 1.2 added are on the chains, each ahead of the nearest scan flop of its
+clock: four on chain 2 and six on chain 7.
 
-.. list-table:: Chains of release 1.1 (as in release 1.0)
+.. list-table:: Chains of release 1.2 (``make check-scan``)
    :header-rows: 1
    :widths: 16 26 14 14
 
@@ -267,10 +381,14 @@ The block has eight chains, stitched by location, which hold 17,877 of its 17,97
      - Ports
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0, 1, 3, 4, 5
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
      - 2,501 each
+   * - 2
+     - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk``
+     - 2,505
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
@@ -278,12 +396,12 @@ The block has eight chains, stitched by location, which hold 17,877 of its 17,97
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``pclk``
-     - 372
+     - 378
 
 Set ``scan_mode`` to 1 for the whole test. The reset synchronizers then pass ``rst_n`` and
 ``preset_n`` straight to their domains, so your tester controls the resets directly. Set
 ``scan_en`` to 1 to shift, with ``clk`` and ``pclk`` at up to 100 MHz, and to 0 for the capture
-cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 17,877 flops
+cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 17,887 flops
 through a buffer tree of three levels. In normal operation both pins must stay at 0, since the
 functional constraints hold them there.
 
@@ -292,7 +410,7 @@ leaves off the chains (its figure ``unscanned_flops``). Flops on ``tck`` stay wi
 synchronizer's first stage samples a signal of another clock domain, whose value at capture the
 test cannot predict. The kit has no scan flop with an asynchronous set or reset.
 
-.. list-table:: Flops off the chains (final netlists of releases 1.0 and 1.1)
+.. list-table:: Flops off the chains (final netlists of releases 1.0 to 1.2)
    :header-rows: 1
    :widths: 22 30 8 40
 
@@ -467,10 +585,10 @@ bound from a reset pin reaches an output (``rst_n`` to ``s_edge_tready``), the f
 bound for that path alone, shortened by the same arrival, because the bound ignores clock
 latency.
 
-The timing models have no arcs on ``scan_en``, ``scan_mode`` and ``scan_in``, which the
-functional mode holds, nor on inputs that nothing reads (such as ``apb_paddr[1:0]``) and
-outputs that a tie cell drives. Time scan shift with the netlist and the ``shift`` constraints
-instead.
+The timing models have no arcs on ``scan_en`` and ``scan_mode``, which the functional mode
+holds, nor on inputs that nothing reads (such as ``apb_paddr[1:0]``) and outputs that a tie
+cell drives. They carry arcs on ``scan_in``, which matter in shift alone.
+Time scan shift with the netlist and the ``shift`` constraints instead.
 
 The read-back compares the netlist's ports with the pins of the abstract, the models and the
 layout, and checks that the models time every other port. It reads each constraints file with

@@ -240,3 +240,33 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,708
      - 11,310
+   * - ``hold-repair-paths``
+     - 080a864, copy of the global route stage
+     - global route (the repair alone)
+     - +9.7
+     -
+     - +9.5 (flow)
+     - 0 edges
+     - not run
+     -
+     -
+   * - ``functional-eco``
+     - b1f57c3 (recorded at 66bc350)
+     - sign-off (PASS)
+     - +36.6
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,768
+     - 11,318
+   * - ``release-1.2``
+     - 66bc350, fresh clone, empty build
+     - RELEASE_ROW
+     - +36.6
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,768
+     - 11,318
