@@ -92,7 +92,10 @@ proc existing_net {candidates} {
 
 # Create the new registers as scan flops and the new gates
 # Gate names take a prefix, since the synthesis names of the new netlist
-# can repeat names of the old one.
+# can repeat names of the old one. A gate from inside a module of the new
+# netlist, such as a synchronizer's output inverter, has a slash in its
+# name, which a flat name must not carry: parasitics and netlist readers
+# take it for a level of hierarchy.
 set prefix eco12_
 set created {}
 set output_net {}
@@ -112,12 +115,13 @@ foreach register $registers {
 }
 foreach gate $gates {
   lassign $gate name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $prefix$name]
+  set flat_name [string map {/ _} $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $prefix$flat_name]
   dict set created $name $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set pin [[$iterm getMTerm] getName]
-      dict set output_net [list $name $pin] [new_net $prefix${name}_$pin]
+      dict set output_net [list $name $pin] [new_net $prefix${flat_name}_$pin]
       $iterm connect [dict get $output_net [list $name $pin]]
     }
   }
