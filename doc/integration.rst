@@ -8,7 +8,7 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.2, commit 66bc350. Its figures come from the release
+This guide describes release 1.2, commit 6975122. Its figures come from the release
 run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit with an
 empty build folder: the flow from the RTL to the routed database of release 1.1, the
 functional ECO of release 1.2 on that database, the whole sign-off run with the release bars,
@@ -656,6 +656,13 @@ What was not checked
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.
-- The DRC deck of the kit ran on 94 of the 470 windows of the die (release run).
+- The DRC deck of the kit ran on a sample of the windows of the die in each whole run.
+- The functional ECO of release 1.2 was judged by the whole sign-off run and the project's
+  checks on the patched layout. No bench run aims a ``CLEAR`` at the cycle in which a
+  counter's low half wraps, and ``PERF_BANK_BUSY`` over a BIST run with the counters running
+  is not checked.
+- The timing models were written without the port drivers: that session reads hold slack of
+  -9.8 ps at SS and -4.7 ps at FF against the constraints' minimum input delay (-8.9 and
+  -4.7 ps in release 1.1). Section Input hold gives what each input needs.
 - Two of the 30 mutants drawn over all modules and three of the 20 in control logic survive the
   testbench (release run), within the bars of 85% and 70%.

@@ -261,7 +261,7 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 63,768
      - 11,318
    * - ``release-1.2``
-     - 66bc350, fresh clone, empty build
+     - 6975122, fresh clone, empty build
      - RELEASE_ROW
      - +36.6
      - 0

@@ -114,7 +114,12 @@ Sign-off
 --------
 
 The whole run of the sign-off command with ``--record`` on the patched layout (stage inputs of
-commit b1f57c3; 86 minutes at 12 threads) ended::
+commit b1f57c3; 86 minutes at 12 threads) ended as below. The hand-off views written after it
+failed their read-back: four gates that the patch took from inside a synchronizer module of
+the new netlist kept the slash of that hierarchy in their flat names (such as
+``eco12_u_config_link.u_snapshot_ack_sync/_06_``), and the SPEF readers took their nets for
+hierarchical ones. Commit 6975122 writes those names with an underscore and changes nothing
+else in the patch; the release run of record ``release-1.2`` judged that layout. ::
 
     PASS  frozen       11 of 11 items passed
     PASS  equiv        6 of 6 items passed

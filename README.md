@@ -14,7 +14,7 @@ CSR memories in the lower row, lanes to the north, back end to the south, clock,
 in the west block. The functional ECO of release 1.2 lies in the south-west, beside the
 configuration link (`doc/figures/sru_eco_patch_small.png`).*
 
-**Release 1.2** is commit 66bc350. It adds a freeze of the seven performance counters
+**Release 1.2** is commit 6975122. It adds a freeze of the seven performance counters
 (`PERF_CTRL.FREEZE`, `STATUS.PERF_FROZEN`, `ID` revision 2; interface document, section
 Counter freeze) as a functional ECO on the routed database of release 1.1, which make rebuilds
 from the unchanged RTL and flow and checks against the release 1.1 record before the patch.
@@ -29,7 +29,8 @@ and release 1.0 from commit 76061a4 (layout of aaa1cee, `runs/release-1.0.rst`).
 ## Status
 
 The whole run of `signoff` with `--record` on the patched layout (flow inputs of commit
-b1f57c3, recorded at 66bc350) ended **SIGNOFF PASS**: 30 checks passed, among them frozen,
+b1f57c3, recorded at 66bc350; release 1.2 differs from that layout only in the names of four
+patched gates, commit 6975122) ended **SIGNOFF PASS**: 30 checks passed, among them frozen,
 equiv, rtl, crossings, bench, gatesim and the seven goals (the power goals of release 1.1,
 +20 ps of setup in func and mbist, and no moved cell); antenna, rebuilt, levels and record had
 nothing to judge (record `functional-eco`, figures in `runs/signoff.csv`). `make checks
