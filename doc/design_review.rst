@@ -309,8 +309,8 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
      - The plan did not say whether BIST accesses count in ``PERF_BANK_BUSY``.
      - low
      - They do not. The sweep after each run counts 2,048 while the counters run.
-     - ``resets`` (``FREEZE`` written in a BIST run, which then ends by ``trst_n``: neither the
-       run nor the sweep is counted); a run with the counters running is not checked
+     - ``resets`` (with the counters running, a BIST run aborted by ``trst_n`` adds exactly
+       the 2,048 of its sweep; with ``FREEZE`` written in a run, neither is counted)
    * - E-10
      - A second write of 0x2 while frozen drops ``PERF_FROZEN`` for up to 29 cycles, although
        every value that a read returns was taken frozen.

@@ -659,8 +659,7 @@ What was not checked
 - The DRC deck of the kit ran on a sample of the windows of the die in each whole run.
 - The functional ECO of release 1.2 was judged by the whole sign-off run and the project's
   checks on the patched layout. No bench run aims a ``CLEAR`` at the cycle in which a
-  counter's low half wraps, and ``PERF_BANK_BUSY`` over a BIST run with the counters running
-  is not checked.
+  counter's low half wraps.
 - The timing models were written without the port drivers: that session reads hold slack of
   -9.8 ps at SS and -4.7 ps at FF against the constraints' minimum input delay (-8.9 and
   -4.7 ps in release 1.1). Section Input hold gives what each input needs.

@@ -415,8 +415,9 @@ The freeze and the resets are as follows.
        ``PERF_FROZEN`` falls when the reload starts, or earlier with the copy of a snapshot taken
        after the reset, and rises again once the reloaded freeze has a fresh snapshot copied.
        While ``rst_n`` is low no snapshot is taken, so the ``PERF`` registers and ``STATUS``
-       keep the last copy from before the reset, and a read in the first ``pclk`` cycle after
-       ``rst_n`` rises returns it. A write to ``PERF_CTRL`` in that cycle is carried by the reload
+       bits 0 to 4 keep the last copy from before the reset, and a read in the first ``pclk``
+       cycle after ``rst_n`` rises returns it. ``PERF_FROZEN`` can fall while ``rst_n`` is
+       still low, since the reload starts during the reset. A write to ``PERF_CTRL`` in that cycle is carried by the reload
        transfer or by the one after it.
    * - ``preset_n`` alone
      - ``FREEZE`` and ``PERF_FROZEN`` return to 0 and the ``PERF`` registers read 0 until the

@@ -196,7 +196,7 @@ new sinks of the clock tree. ``crossings`` takes ``xfer_freeze`` to ``cfg_freeze
      - 1.908
      - 1.5
    * - Freeze: longest write to ``PERF_FROZEN`` (bench), back after ``rst_n``
-     - 13 ``pclk`` cycles, 155 ns
+     - 17 ``pclk`` cycles, 155 ns
      -
      - 32 cycles
 

@@ -115,3 +115,25 @@ in mid-chunk (``bist_abort``), and node-limit and edge-limit chunks (``limits``,
 the mutant ``next_node_over`` and flagged every cycle with a high-half pair while
 ``status_pending`` was set or ``front`` was idle. Over the twelve runs it saw 130 scatter starts
 and about 14,000 cycles with a pair of banks 4 to 7, and flagged none.
+
+Release 1.2
+-----------
+
+Eight of the mutants drawn in the whole run of release 1.2 fell in the two modules that the
+counter freeze changed, and seven were caught. The survivor, #95 of the draw, lets
+``status_frozen`` in ``sru_config_link`` load on every ``pclk`` edge instead of on the
+snapshot copy alone. It moves a change of ``PERF_FROZEN`` one or two ``pclk`` cycles ahead of
+the copy that goes with it. Two APB reads are at least two cycles apart and ``prdata`` is
+registered, and the wait for a fresh snapshot decides every case in which the bit rises, so
+no read at the ports was found that tells the mutant from the design. A bench that read
+``STATUS`` and a ``PERF`` register in turn after a reset did not catch it either, and it stays
+a survivor, within the bars (28 of 30, 17 of 20).
+
+Seven variants of the freeze logic made by hand were also run with the bench. Four were
+caught (no restart of the wait on a reload, ``CLEAR`` ignored while frozen, ``FREEZE`` kept
+through ``preset_n``, and the core's freeze kept through ``rst_n``, the last only by a bench
+check that the corrected specification no longer asks for). Three were not: no settle
+register, no wait for the transfer's acknowledge, and a wait that ends at the snapshot's
+request instead of its copy. With ``clk`` ten times faster than ``pclk``, no APB sequence was
+found that shows them; they stay listed as a weakness of the bench.
+

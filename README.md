@@ -60,8 +60,7 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   the lanes' requests and the bank's sweep row meet (bank 3, release 1.1's `power-recovery`).
 - The timing models' hold arcs are nominal: the integration notes give the hold of each input
   beyond the mean clock arrival and the variation that the arcs leave out (R6-5).
-- No bench run aims a `CLEAR` at the cycle in which a counter's low half wraps (E-2), and
-  `PERF_BANK_BUSY` over a BIST run with the counters running is not checked (E-9).
+- No bench run aims a `CLEAR` at the cycle in which a counter's low half wraps (E-2).
 - The frozen flow's own hold repair still reads path points through `get_property`, which the
   router fails on for the 1,024th to 2,047th path end of a session; only the ECO uses the
   fixed repair (`runs/hold-repair-paths.rst`).
@@ -69,7 +68,10 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   kept, and cannot be repeated (R6-2).
 - The kit's DRC deck ran on a sample of the die's windows in each whole run.
 - Two of the 30 mutants over all modules and three of the 20 in control logic survive, within
-  the bars (93.3% and 85.0%).
+  the bars (93.3% and 85.0%). One survivor lies in the freeze logic and no read at the ports
+  was found that shows it; three variants of that logic made by hand (no settle register, no
+  wait for the acknowledge, a wait that ends at the snapshot's request) are not caught by the
+  bench either (`runs/mutant-survivors.rst`).
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
 - CI (`make ci`) took 41 minutes at the landing of release 1.1, against the aim of about 20.
 
@@ -89,7 +91,7 @@ release 1.1 from record `power-recovery` (layout of 080a864).
 | SLVT share | at most 25% of cells | 2.2% | 2.2% | `make check-vt-layout` |
 | Clock-pin slew at TT | at most 60 ps | 32.0 ps | 32.0 ps | `functional-eco` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.908 over a chunk, 1.769 from 1,434 to 1,536 nodes | the same | bench `throughput` |
-| Counter freeze | `PERF_FROZEN` within 32 `pclk` cycles | 13 cycles at most in the bench | | bench `apb`, `resets`, `random` |
+| Counter freeze | `PERF_FROZEN` within 32 `pclk` cycles | at most 17 cycles in the bench's runs | | bench `apb`, `resets`, `random` |
 | Frozen layout (ECO) | no start cell moved | 110 added, 50 removed, 0 moved | | `functional-eco` (frozen) |
 | Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | the same | `functional-eco` |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | the same | `functional-eco` |
