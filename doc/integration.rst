@@ -13,7 +13,9 @@ run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release co
 empty build folder: the flow from the RTL to the routed database of release 1.1, the
 functional ECO of release 1.2 on that database, the whole sign-off run with the release bars,
 the project's own checks (``make checks clock-report``) and ``make views check-views``,
-recorded in ``release-1.2`` under ``runs/``.
+recorded in ``release-1.2`` under ``runs/``. That run passed every check but the comparison
+of two testbench figures with the recorded ones, which vary from run to run, so release 1.2 is
+not signed off until the bench prints them as plain lines (``signoff/pending``).
 
 What changed in release 1.2
 ---------------------------

@@ -262,7 +262,7 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 11,318
    * - ``release-1.2``
      - 6975122, fresh clone, empty build
-     - RELEASE_ROW
+     - release (FAIL: record, two bench figures)
      - +36.6
      - 0
      - +8.8

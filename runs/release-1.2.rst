@@ -1,0 +1,169 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 6975122. It is release 1.1 (commit 1a31af4, layout of 080a864) with the
+counter freeze added by the functional ECO of record ``functional-eco``. Before the release
+the locked files were copied again from their source; the copy changed nothing. The whole run
+with ``--record`` (commit 66bc350, ``runs/signoff.csv``) judged the patched layout before its
+last commit, which only writes four patched gates' names without a slash (record
+``functional-eco``).
+
+The release run
+---------------
+
+The release ran in a fresh clone of commit 6975122 beside its own build folder, a link to an
+empty folder outside the checkout, so every stage ran from the RTL at the release commit
+itself. The flow's thread count was left at its default of 8, at which release 1.1 was built.
+
+1. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` built the routed database of
+   release 1.1 into ``build/release-1.1`` and checked it against the release 1.1 record:
+   ``sru.v: OK``, ``sru.def: OK`` (sha256 ``5714403f...`` and ``b102eac6...``).
+2. It applied the patches, synthesized the patched RTL, ran the functional ECO and wrote the
+   GDS, then ran the sign-off command with the release bars at 14 threads.
+3. ``make views NUM_THREADS=3`` wrote the hand-off views in the clone while the sign-off
+   command ran, from the same DEF and netlist.
+
+Verdict
+-------
+
+The sign-off run with the release bars, 92 minutes at 14 threads, **did not pass**: every
+check passed except ``record``, which compares the run's main figures with
+``runs/signoff.csv``::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        7 of 7 items passed
+    FAIL  record       23 of 25 items passed
+            fail bench_freeze_latency_pclk: 15, recorded as 13 (within 0.26)
+            fail bench_refreeze_after_rst_n_ns: 104, recorded as 155 (within 3.1)
+    SIGNOFF FAIL sru (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The two figures are times that the testbench prints with ``FIGURE`` lines: the longest time
+from a write of ``FREEZE`` to ``PERF_FROZEN``, which four runs print (13, 15, 15 and 17 pclk
+cycles in the whole run with ``--record``) and of which the sign-off command keeps the first
+to end, and the time from ``rst_n`` to ``PERF_FROZEN`` in the ``resets`` run, which differed
+between the two runs. Both are bounded by assertions in the bench, which held in both runs;
+as figures they vary from run to run and cannot be recorded. The fix is in the bench: print
+them as plain lines. It was found at the end of the release run and is not made; both items
+stand in ``signoff/pending``, so release 1.2 is not signed off. Because ``make signoff`` stops
+at the failed command, the clone's project checks and the views' read-back ran by hand after
+it (below).
+
+Figures
+-------
+
+Every figure below comes from the release run, against the whole run of release 1.1's
+record ``power-recovery`` (the same figures as its release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+     - Bar
+   * - Setup at SS, ``func`` / ``mbist`` / ``shift``
+     - +36.6 / +36.6 / +62.1 ps
+     - +36.7 / +36.7 / +63.4 ps
+     - +20 ps in ``func`` and ``mbist``
+   * - Hold at FF
+     - +8.8 ps
+     - +8.8 ps
+     - 0
+   * - Port registers from the mean arrival at SS
+     - 39.2 ps
+     - 39.2 ps
+     - 50 ps
+   * - Clock-pin slew at TT
+     - 32.0 ps
+     - 32.0 ps
+     - 60 ps
+   * - Standard-cell power on the virus window (estimate)
+     - 23.93 mW
+     - 23.92 mW
+     - 24.4 mW
+   * - Leakage at TT (estimate)
+     - 1.855 mW
+     - 1.855 mW
+     - 1.99 mW
+   * - Sign-off power figure (``power_mw``, estimate)
+     - 130.56 mW
+     - 130.55 mW
+     - 
+   * - Static drop, VDD / VSS (estimate)
+     - 1.77% / 1.96%
+     - 1.773% / 1.960%
+     - 2.4%
+   * - Placed cells, standard-cell area
+     - 63,768, 11,318 um2
+     - 63,708, 11,310 um2
+     - 
+   * - Mutants caught, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 85% / 70%
+   * - Line and branch coverage
+     - 97.7% / 96.7%
+     - 97.6% / 96.5%
+     - 90%
+   * - Lookup throughput
+     - 1.908 IDs a cycle
+     - 1.908
+     - 1.5
+   * - ECO: cells added, removed, moved; nets with other wires
+     - 110, 50, 0; 314
+     - 
+     - 
+
+The functional ECO
+------------------
+
+In the release run the patch stage gave the figures of record ``functional-eco``: 110 cells
+added (85 gates, 10 registers, 14 input buffers, 1 hold cell), 50 removed, none resized or
+moved, and 232 nets routed again; the sign-off command's ``frozen`` check counted the same
+cells. The DEF, the final netlist and the GDS came out byte for byte equal to those of the
+build in the project's own folder at the same commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - sha256, both builds
+   * - ``sru.def``
+     - ``5ab4eb22de22edba5aa7dcd872136f05ab84db5e0d147d71a572d3296d5ab774``
+   * - ``sru.v``
+     - ``bf48b10acc01af9707841821d3343a66f80172a870d119c15fabc7540747dedb``
+   * - ``sru.gds``
+     - ``337052c43229893d813327157adb3c3a4676528858b6ffe2a863a0c9096d6347``
+
+The GDS is written with zero dates in its headers (R6-6), so the two builds, made two hours
+apart in two folders, gave one checksum. The GDS of release 1.1 in ``runs/release-1.1.rst``
+(``63410d3d...``) was dated; the same layout now streams to ``a5cbe90f...``.
+
+Project checks and views
+------------------------
+
+``make checks clock-report CLOCK_REPORT_STAGE=functional_eco`` passed in the project's own
+folder on the same DEF and netlist (record ``functional-eco``): scan shift on 8 of 8 chains
+with 17,887 flops and the broken chain caught, four-state reset and its fault, Vt share, the
+floorplan and its faults, the allocator at 139.0 ps, and the clock tree. The views' read-back
+there passed every item but the comparison with a sign-off report of the same DEF, which
+that folder did not have after commit 6975122.
+
+Not run
+-------
+
+- The release run did not repeat the review of the plan or the testbench's own
+  demonstrations of failing checks; they are in ``doc/design_review.rst`` and the bench.
+- ``make check-allocator-placed`` and ``make check-allocator-early`` were not run; the
+  placement is that of release 1.1, where they read 135.6 ps.
+- ``make ci`` was not run in the clone.

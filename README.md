@@ -40,9 +40,16 @@ reset, Vt share (SLVT 2.2%), floorplan, the allocator round trip at 139.0 ps aga
 `signoff/pending`. Figures of the SRAMs' power and timing rest on their stated full-rate power
 and typical-only views, so power and IR drop are estimates.
 
-RELEASE_RUN_STATUS
+The release run at 6975122 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an
+empty build folder, `runs/release-1.2.rst`) rebuilt release 1.1 byte for byte, wrote a patched
+DEF, netlist and GDS byte for byte equal to the project's own build, and passed 30 checks, but
+ended **SIGNOFF FAIL** on `record`: two times that the testbench prints as figures (the
+longest freeze latency, 15 against 13 pclk cycles recorded, and the time from `rst_n` to
+`PERF_FROZEN`, 104 against 155 ns) vary from run to run. Their bounds are assertions of the
+bench and held; the bench must print them as plain lines. Both items stand in
+`signoff/pending`, so **release 1.2 is not signed off**.
 
-Closed: every target below, the goals of releases 1.1 and 1.2, DR-12 at all three stages, the
+Closed: every target below (release 1.2 is not signed off, see above), the goals of releases 1.1 and 1.2, DR-12 at all three stages, the
 findings E-1 to E-11 of the review of the freeze and R6-1 to R6-6 of the review of release 1.1
 (`doc/design_review.rst`).
 
