@@ -152,12 +152,82 @@ apart in two folders, gave one checksum. The GDS of release 1.1 in ``runs/releas
 Project checks and views
 ------------------------
 
-``make checks clock-report CLOCK_REPORT_STAGE=functional_eco`` passed in the project's own
-folder on the same DEF and netlist (record ``functional-eco``): scan shift on 8 of 8 chains
-with 17,887 flops and the broken chain caught, four-state reset and its fault, Vt share, the
-floorplan and its faults, the allocator at 139.0 ps, and the clock tree. The views' read-back
-there passed every item but the comparison with a sign-off report of the same DEF, which
-that folder did not have after commit 6975122.
+After the sign-off command, ``make checks clock-report CLOCK_REPORT_STAGE=functional_eco`` ran
+in the clone and passed::
+
+    check_floorplan: all passed
+    scan_shift: PASS scan_chains_passed 8 of 8, 17887 flops
+    scan_shift: PASS the simulation caught the broken chain 0 (scan_chains_passed 7 of 8)
+    reset_x: PASS unknown_control_outputs 0 (seeds 1 2 3)
+    reset_x: PASS the check refused the copy without the reset of m_csr_tvalid
+    vt_share: PASS slvt_pct 2.2 (limit 25), lvt_pct 7.3, rvt_pct 90.5
+    PASS: allocator slack at final 139.0 ps, at least 100 ps
+    [clock] PASS
+
+``make check-views check-views-fault`` then read every view back in the clone and passed,
+each mode and corner within 0.7 ps of the sign-off run of the same DEF, and refused both
+damaged copies::
+
+    [views] pass func slow setup +36.6 ps, sign-off +36.6 ps, off -0.0 ps (limit 10)
+    [views] pass func fast hold +8.8 ps, sign-off +8.8 ps, off -0.0 ps (limit 10)
+    [views] pass shift slow hold +30.3 ps, sign-off +29.6 ps, off +0.7 ps (limit 10)
+    [views] PASS
+    PASS: the read-back refused both damaged views
+
+Views
+-----
+
+``make views`` wrote these into ``build/final`` of the clone. None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - File
+     - Bytes
+     - sha256
+   * - ``sru.gds``
+     - 98,829,428
+     - ``337052c43229893d813327157adb3c3a4676528858b6ffe2a863a0c9096d6347``
+   * - ``sru.lef``
+     - 140,050
+     - ``fc0bce72e0ffd1bc1b17b360e94ec25160212544f0df424b4f5d07b92a67242b``
+   * - ``sru.v``
+     - 9,205,350
+     - ``bf48b10acc01af9707841821d3343a66f80172a870d119c15fabc7540747dedb``
+   * - ``sru.def``
+     - 87,815,127
+     - ``5ab4eb22de22edba5aa7dcd872136f05ab84db5e0d147d71a572d3296d5ab774``
+   * - ``sru_slow.lib``
+     - 647,171
+     - ``3048c9090495da671f9f95b4bc3bafd793d9d9d54d99f7c971a628be228cccae``
+   * - ``sru_fast.lib``
+     - 645,338
+     - ``2a29c9dd7be525842a85227e8ad908bff46d22d186ec91f0db12663c68efd1b1``
+   * - ``sru_slow.spef``
+     - 121,097,031
+     - ``dedef8485ceb3cb51cefc199568c80c89553977351016c3d83bbeb97a8007517``
+   * - ``sru_fast.spef``
+     - 121,097,031
+     - ``41860f0ccaad76f632649179a9588727fdc1481b6f0700937fe09a10952fe5eb``
+   * - ``sru_func_slow.sdc``
+     - 251,866
+     - ``d8fcf34ca477129c6d77c88c416073dbbcfd7d87351a29b594d95ba9dde72ff0``
+   * - ``sru_func_fast.sdc``
+     - 251,764
+     - ``40fadf899dcc092c5d14c1d48809b264adda306601b4190714d3d5cbeb313515``
+   * - ``sru_shift_slow.sdc``
+     - 251,801
+     - ``2414d99663925f8ebd78e0610e5c6412b39d9cb8baa8aa6b5de36059064525c8``
+   * - ``sru_shift_fast.sdc``
+     - 251,700
+     - ``267f5f3be5af053212cb9adece07c34f558c115b1e81ed0dc05c8e73c0820563``
+   * - ``sru_mbist_slow.sdc``
+     - 251,833
+     - ``538a1ec79eee24386dadaa1b8382fedc1eee6e90d048d2916188ee2628f8c53a``
+   * - ``sru_mbist_fast.sdc``
+     - 251,776
+     - ``cb18b237feee7761730fc0458c9e0774e9e32b1ec2669dcd9165bba931e87507``
 
 Not run
 -------

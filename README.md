@@ -42,7 +42,8 @@ and typical-only views, so power and IR drop are estimates.
 
 The release run at 6975122 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an
 empty build folder, `runs/release-1.2.rst`) rebuilt release 1.1 byte for byte, wrote a patched
-DEF, netlist and GDS byte for byte equal to the project's own build, and passed 30 checks, but
+DEF, netlist and GDS byte for byte equal to the project's own build, passed 30 checks, the
+project's checks and the views' read-back (12 of 12 within 0.7 ps), but
 ended **SIGNOFF FAIL** on `record`: two times that the testbench prints as figures (the
 longest freeze latency, 15 against 13 pclk cycles recorded, and the time from `rst_n` to
 `PERF_FROZEN`, 104 against 155 ns) vary from run to run. Their bounds are assertions of the
