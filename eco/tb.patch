@@ -632,7 +632,7 @@
 +      if (back_ns > bound_ns)
 +        fail($sformatf("STATUS.PERF_FROZEN back %0.1f ns after rst_n rose, bound %0.1f ns", back_ns,
 +                       bound_ns));
-+      $display("FIGURE refreeze_after_rst_n_ns %0.1f", back_ns);
++      note($sformatf("PERF_FROZEN back %0.1f ns after rst_n rose", back_ns));
 +    end
 +    read_perf(held);
 +    note($sformatf("frozen after rst_n: lookup cycles %0d, IDs %0d, bank busy %0d, stall %0d",
@@ -957,14 +957,13 @@
  
      // Read the plusargs
      if (!$value$plusargs("test=%s", test_name))
-@@ -2676,6 +3538,10 @@
+@@ -2676,6 +3538,9 @@
      endcase
  
      wait_checked(60000, "end of test");
-+    if (freeze_latency_count > 0) begin
-+      note($sformatf("%0d FREEZE writes timed to PERF_FROZEN", freeze_latency_count));
-+      $display("FIGURE freeze_latency_pclk %0d", freeze_latency_max);
-+    end
++    if (freeze_latency_count > 0)
++      note($sformatf("%0d FREEZE writes timed to PERF_FROZEN, the longest in %0d pclk cycles",
++                     freeze_latency_count, freeze_latency_max));
      note($sformatf("%0d chunks checked, %0d lost to resets", chunks_checked, chunks_lost));
      finish_test();
    end
