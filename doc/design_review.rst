@@ -261,9 +261,13 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
        0x00010000.
      - medium
      - The counters clear both halves and the carry register in one cycle, ahead of any
-       increment, and the interface document says so. No test aims a write at the cycle of a
-       wrap, which the testbench cannot see.
-     - ``apb`` (0x3 in lookup reads 0 in all seven); the wrap cycle itself is not tested
+       increment, and the interface document says so. The testbench cannot aim a write at the
+       cycle of a wrap, so a property proof on the counters covers it.
+     - ``apb`` (0x3 in lookup reads 0 in all seven) and ``make check-perf-clear``: from any
+       state, a clear leaves both halves and the carry of every counter at 0 in the next cycle,
+       the wrap cycle included, and they stay 0 while frozen and one cycle past the unfreeze.
+       The proof fails on a copy that keeps the carry through a clear
+       (``check-perf-clear-fault``)
    * - E-3
      - The plan's reset lengths counted only the core side. A 4-cycle ``rst_n`` that ends as the
        APB side copies a snapshot would, if the hold register reset and captured again, give
@@ -285,7 +289,7 @@ Test names are the testbench runs (``+test=NAME``), and runs are the records und
      - The bounds count from the last write with no reset in between, and a second bound
        counts from the rise of ``rst_n``.
      - ``apb``, ``resets`` and ``random``: the monitor fails a ``PERF_FROZEN`` later than the
-       bound, and ``FIGURE freeze_latency_pclk`` gives the longest seen
+       bound, and a note at the end of each run gives the longest seen
    * - E-6
      - 0x2, 0x0 and 0x2 written two cycles apart can reach the core as 0x2 alone, and the plan
        did not say so.

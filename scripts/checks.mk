@@ -19,10 +19,11 @@ SCAN_FAULT_CHAIN  ?= 0
 RESET_FAULT       ?= sru_csr_output.v:m_csr_tvalid
 
 .PHONY: checks check-scan check-scan-fault check-reset-rtl check-reset-netlist check-reset-fault \
-        check-vt-synth check-vt-layout
+        check-vt-synth check-vt-layout check-perf-clear check-perf-clear-fault
 
 checks: check-floorplan check-scan check-scan-fault check-reset-rtl check-reset-netlist \
-        check-reset-fault check-vt-synth check-vt-layout check-allocator
+        check-reset-fault check-vt-synth check-vt-layout check-allocator \
+        check-perf-clear check-perf-clear-fault
 
 # Cell models and summary from the slow-corner Liberty
 $(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES) $(MACRO_LEFS)
@@ -64,6 +65,29 @@ check-reset-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
 check-reset-fault: eco-sources
 	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(ECO_RTL) --sim "$(check_sim)" \
 	  --work $(CHECK_DIR)/reset_fault --seeds 1 --drop-reset $(RESET_FAULT)
+
+# Counter clear and freeze proof on the patched RTL
+# The fault copy keeps the carry of a wrap through a clear, and the fault
+# target passes only when the proof fails on it.
+PERF_CLEAR_FILES = tests/formal/perf_clear.sby tests/formal/perf_clear.sv \
+  $(addprefix $(ECO_SRC_DIR)/rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
+  $(ECO_SRC_DIR)/tb/models/ICGx1_ASAP7_75t_R.v
+PERF_CLEAR_FAULT = s/carry <= 1'b0;/carry <= low_sum[16] \& !core_reset;/
+
+check-perf-clear: eco-sources
+	rm -rf $(CHECK_DIR)/perf_clear && mkdir -p $(CHECK_DIR)/perf_clear
+	cp $(PERF_CLEAR_FILES) $(CHECK_DIR)/perf_clear/
+	cd $(CHECK_DIR)/perf_clear && sby -f -j $(CHECK_THREADS) perf_clear.sby
+
+check-perf-clear-fault: eco-sources
+	rm -rf $(CHECK_DIR)/perf_clear_fault && mkdir -p $(CHECK_DIR)/perf_clear_fault
+	cp $(PERF_CLEAR_FILES) $(CHECK_DIR)/perf_clear_fault/
+	sed -i "$(PERF_CLEAR_FAULT)" $(CHECK_DIR)/perf_clear_fault/sru_config_link.v
+	! cmp -s $(ECO_SRC_DIR)/rtl/sru_config_link.v $(CHECK_DIR)/perf_clear_fault/sru_config_link.v
+	cd $(CHECK_DIR)/perf_clear_fault && sby -f -j $(CHECK_THREADS) perf_clear.sby prove; \
+	  test $$? -eq 2 || { echo "FAIL: the proof did not fail on the fault copy"; exit 1; }
+	grep "Assert failed" $(CHECK_DIR)/perf_clear_fault/perf_clear_prove/logfile.txt
+	@echo "PASS: the proof fails on the fault copy"
 
 # Threshold voltage share
 check-vt-synth: $(SYNTH_NETLIST_FILE)
