@@ -28,7 +28,7 @@
    localparam logic [7:0] IR_IDCODE = 8'h01;
    localparam logic [7:0] IR_MBIST_CTRL = 8'h02;
    localparam logic [7:0] IR_MBIST_STATUS = 8'h03;
-@@ -251,6 +268,42 @@
+@@ -251,10 +268,52 @@
    logic [13:0] stuck_flags;
    int stuck_from_ns;
  
@@ -71,7 +71,25 @@
    // ------------------------------------------------------------------
    // Reporting
  
-@@ -387,6 +440,9 @@
++  // Keep it out of line, or Verilator copies it into every call and every pass of an
++  // unrolled loop. It writes only the error count, which no continuous assignment or
++  // event control depends on, so the warning that Verilator cannot schedule it does not
++  // apply.
++  /*verilator lint_off IMPURE*/
+   function automatic void fail(string message);
++    /*verilator no_inline_task*/
+     errors++;
+     $display("[%0.1f ns] ERROR %s", $realtime, message);
+     if (errors >= 20) begin
+@@ -263,6 +322,7 @@
+       $finish;
+     end
+   endfunction
++  /*verilator lint_on IMPURE*/
+ 
+   function automatic void note(string message);
+     $display("[%0.1f ns] %s", $realtime, message);
+@@ -387,6 +447,9 @@
        last_checked = chunk;
        last_node_map = node_map;
        perf_ids_expected += 2 * chunk.expected_edges;
@@ -81,7 +99,7 @@
        if (message != "") begin
          fail($sformatf("chunk %s: %s", chunk.name, message));
        end else begin
-@@ -807,6 +863,359 @@
+@@ -807,6 +870,359 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -441,17 +459,53 @@
    // TAP driver
  
    task automatic tap_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
-@@ -1524,6 +1933,9 @@
+@@ -1364,6 +1780,8 @@
+     longint last_busy;
+     realtime started;
+     sru_chunk chunk;
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     note("mbist: March C- on all macros through the TAP");
+     mbist_status(status);
+     if (status !== 18'h0)
+@@ -1401,6 +1819,7 @@
+                  "mbist with stuck bits");
+       mbist_request(1'b0);
+     end
++    end join
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -1414,6 +1833,8 @@
+     logic bit_out;
+     logic [17:0] status;
+     sru_chunk chunk;
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     note("tap: IDCODE, BYPASS, IR capture, chain of sixteen");
+     chain_on = 1'b0;
+ 
+@@ -1509,6 +1930,7 @@
+     // Function is untouched
+     chunk = random_chunk("after_tap", 100, 150);
+     run_chunk(chunk, 20000);
++    end join
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -1524,6 +1946,11 @@
      sru_chunk chunk;
      sru_chunk second;
      int accepted_before;
 +    logic [31:0] held [7];
 +    logic [31:0] again [7];
 +    logic [31:0] zero [7];
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
      note("apb: reset values");
      apb_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
      apb_expect(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL reset");
-@@ -1664,6 +2076,116 @@
+@@ -1664,6 +2091,117 @@
      run_chunk(chunk, 20000);
      wait_clk(600);
      apb_expect(ADDR_STATUS, 32'h11, 32'h1F, "STATUS idle after chunks");
@@ -565,10 +619,11 @@
 +    apb_expect(ADDR_PERF_IDS, 32'(2 * chunk.expected_edges), 32'hFFFFFFFF,
 +               "PERF_IDS after CLEAR alone while frozen");
 +    apb_expect(ADDR_STATUS, 32'h0, 32'h20, "STATUS.PERF_FROZEN after CLEAR alone");
++    end join
    endtask
  
    // ------------------------------------------------------------------
-@@ -1782,6 +2304,269 @@
+@@ -1782,6 +2320,269 @@
      set_limits(MAX_NODES, MAX_EDGES);
    endtask
  
@@ -838,7 +893,16 @@
    task automatic test_resets();
      sru_chunk chunk;
      sru_chunk reuse;
-@@ -1964,6 +2749,12 @@
+@@ -1793,6 +2594,8 @@
+     bit aborted;
+     real fractions [3];
+ 
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     // rst_n alone with every field programmed, beat in the first possible cycle
+     note("resets: rst_n alone in mid-lookup after 700 inserts, every field programmed");
+     apb_write(ADDR_CTRL, 32'h1, 1'b0);
+@@ -1964,6 +2767,13 @@
      wait_pclk(40);
      chunk = random_chunk("after_scan_mode_reset", 500, 950);
      run_chunk(chunk, 30000);
@@ -848,10 +912,77 @@
 +    frozen_rst_n();
 +    frozen_preset_n();
 +    frozen_trst_n();
++    end join
    endtask
  
    // ------------------------------------------------------------------
-@@ -2442,6 +3233,39 @@
+@@ -1985,6 +2795,8 @@
+     logic [31:0] dst [4];
+     logic [31:0] fresh [8];
+ 
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     note("limits: exactly 1536 nodes and 2048 edges");
+     chunk = random_chunk("full_chunk", MAX_EDGES, MAX_NODES);
+     run_chunk(chunk, 40000);
+@@ -2073,6 +2885,7 @@
+     run_chunk(chunk, 20000);
+     set_limits(MAX_NODES, MAX_EDGES);
+     legal_chunk("legal_after_lowered");
++    end join
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -2197,6 +3010,8 @@
+     int patterns [4][4];
+     logic [10:0] home;
+ 
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     hazard_bank_order();
+     hazard_window_order();
+ 
+@@ -2310,6 +3125,7 @@
+     chunk.close(1'b0);
+     send_chunk(chunk);
+     wait_checked(40000, "one home bank");
++    end join
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -2320,6 +3136,8 @@
+     sru_chunk short_chunk;
+     int node_maps_before;
+     int waited;
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     note("backpressure: random ready on both outputs, gaps on the input");
+     node_ready_percent = 50;
+     csr_ready_percent = 40;
+@@ -2374,6 +3192,7 @@
+     wait_clk(1500);
+     csr_stall_columns = 1'b0;
+     wait_checked(40000, "stalled_columns");
++    end join
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -2386,6 +3205,8 @@
+     logic [17:0] status;
+     longint last_busy;
+     realtime started;
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
+     note("bist_abort: BIST requested while a chunk is in lookup");
+     chunk = random_chunk("lookup_at_bist", MAX_EDGES, MAX_NODES);
+     behind = random_chunk("behind_bist", 200, 300);
+@@ -2437,11 +3258,45 @@
+                      status[1], status[3]));
+     chunk = build_chunk("reuse_after_second_abort", 400, ids);
+     run_chunk(chunk, 30000);
++    end join
+   endtask
+ 
    // ------------------------------------------------------------------
    // Random mixes
  
@@ -891,11 +1022,13 @@
    task automatic test_random();
      sru_chunk chunk;
      int edges;
-@@ -2456,7 +3280,17 @@
+@@ -2456,7 +3311,19 @@
      bit [3:0] mask;
      logic [31:0] src [4];
      logic [31:0] dst [4];
 +    logic [31:0] perf_ids;
++    // Run as a child process, which Verilator compiles apart from the main block
++    fork begin
      note($sformatf("random: seed %0d", seed));
 +
 +    // Start the PERF_CTRL writes
@@ -909,7 +1042,7 @@
      total_edges = 0;
      count = 0;
      reset_at = 2 + rand_below(6);
-@@ -2510,12 +3344,21 @@
+@@ -2510,12 +3377,22 @@
        count++;
      end
      wait_checked(80000, "random");
@@ -928,10 +1061,11 @@
 +    wait_pclk(40);
 +    apb_read(ADDR_PERF_IDS, perf_ids);
 +    check_perf_ids(perf_ids, "random: at the end");
++    end join
    endtask
  
    // ------------------------------------------------------------------
-@@ -2591,6 +3434,25 @@
+@@ -2591,6 +3468,25 @@
      apb_lock = 1'b0;
      perf_ids_expected = 0;
      config_defaults();
@@ -957,7 +1091,20 @@
  
      // Read the plusargs
      if (!$value$plusargs("test=%s", test_name))
-@@ -2676,6 +3538,9 @@
+@@ -2660,6 +3556,12 @@
+     ready_bound_expected = 1'b0;
+     wait_pclk(40);
+ 
++    // Each test body runs as a child process (fork begin ... end join), which Verilator
++    // compiles as a coroutine of its own. Out-of-line test tasks would behave differently,
++    // because Verilator runs the nonblocking assignments of the APB and TAP drivers as
++    // blocking ones only while they are inlined into this block, and does not schedule the
++    // logic behind the signals that an out-of-line task drives. The throughput and power
++    // virus tests return early, which a fork body cannot, and stay inline.
+     case (test_name)
+       "throughput": test_throughput();
+       "power_virus": test_power_virus();
+@@ -2676,6 +3578,9 @@
      endcase
  
      wait_checked(60000, "end of test");
@@ -967,3 +1114,25 @@
      note($sformatf("%0d chunks checked, %0d lost to resets", chunks_checked, chunks_lost));
      finish_test();
    end
+--- a/tb/sru_tb_pkg.sv
++++ b/tb/sru_tb_pkg.sv
+@@ -123,12 +123,19 @@
+   endfunction
+ 
+   // Random key with this home slot and odd step
++  // Keep it out of line, because the inlined copies of the solver, with their loops
++  // unrolled, made up half of the C++ code of the main initial block in Verilator. It
++  // touches only the generator and solver state, which no continuous assignment or event
++  // control depends on, so the warning that Verilator cannot schedule it does not apply.
++  /*verilator lint_off IMPURE*/
+   function automatic logic [31:0] key_with(logic [10:0] home, logic [10:0] step);
++    /*verilator no_inline_task*/
+     logic [31:0] free_part;
+     free_part = rand32();
+     free_part ^= solve_hash(hash_bits(free_part));
+     return solve_hash({step[10:1], home}) ^ free_part;
+   endfunction
++  /*verilator lint_on IMPURE*/
+ 
+   function automatic int home_bank(logic [31:0] key);
+     logic [10:0] h;
