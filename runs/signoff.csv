@@ -1,8 +1,6 @@
 name,figure,value
-sru,bench_freeze_latency_pclk,13
 sru,bench_lookup_ids_per_cycle,1.908
 sru,bench_lookup_ids_per_cycle_last_nodes,1.769
-sru,bench_refreeze_after_rst_n_ns,155
 sru,bench_virus_bank_busy_share,0.9917
 sru,bench_virus_cycles,720
 sru,bench_virus_end_ns,2458.5
