@@ -8,14 +8,12 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.2, commit 6975122. Its figures come from the release
-run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit with an
-empty build folder: the flow from the RTL to the routed database of release 1.1, the
-functional ECO of release 1.2 on that database, the whole sign-off run with the release bars,
-the project's own checks (``make checks clock-report``) and ``make views check-views``,
-recorded in ``release-1.2`` under ``runs/``. That run passed every check but the comparison
-of two testbench figures with the recorded ones, which vary from run to run, so release 1.2 is
-not signed off until the bench prints them as plain lines (``signoff/pending``).
+This guide describes release 1.2, commit 58c764a, which is signed off. Its figures come from
+the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release
+commit with an empty build folder: the flow from the RTL to the routed database of release
+1.1, the functional ECO of release 1.2 on that database, the whole sign-off run with the
+release bars (SIGNOFF PASS), the project's own checks (``make checks clock-report``) and
+``make views check-views``, recorded in ``release-1.2`` under ``runs/``.
 
 What changed in release 1.2
 ---------------------------
@@ -602,7 +600,7 @@ under the original constraints. ``make check-views-fault`` repeats the read-back
 copy, whose fast functional constraints are the slow corner's and whose abstract lacks
 ``scan_out[7]``, and passes only when both faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (release run)
+.. list-table:: Read-back against sign-off, worst slack in ps (release run of release 1.2)
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -614,10 +612,10 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - Hold, sign-off
    * - func
      - SS
-     - +36.7
-     - +36.7
-     - +30.3
-     - +30.3
+     - +36.6
+     - +36.6
+     - +29.6
+     - +29.6
    * - func
      - FF
      - +253.2
@@ -626,25 +624,25 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - +8.8
    * - shift
      - SS
-     - +63.4
-     - +63.4
+     - +62.1
+     - +62.1
      - +30.3
-     - +30.3
+     - +29.6
    * - shift
      - FF
-     - +409.1
-     - +409.1
+     - +408.5
+     - +408.5
      - +9.5
      - +8.8
    * - mbist
      - SS
-     - +36.7
-     - +36.7
+     - +36.6
+     - +36.6
      - +30.3
-     - +30.3
+     - +29.6
    * - mbist
      - FF
-     - +253.5
+     - +253.4
      - +253.2
      - +8.7
      - +8.8
@@ -661,7 +659,8 @@ What was not checked
 - The DRC deck of the kit ran on a sample of the windows of the die in each whole run.
 - The functional ECO of release 1.2 was judged by the whole sign-off run and the project's
   checks on the patched layout. No bench run aims a ``CLEAR`` at the cycle in which a
-  counter's low half wraps.
+  counter's low half wraps; a property proof on the counters (``make check-perf-clear``)
+  covers that cycle instead.
 - The timing models were written without the port drivers: that session reads hold slack of
   -9.8 ps at SS and -4.7 ps at FF against the constraints' minimum input delay (-8.9 and
   -4.7 ps in release 1.1). Section Input hold gives what each input needs.

@@ -260,9 +260,29 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,768
      - 11,318
-   * - ``release-1.2``
+   * - ``release-1.2`` (first run)
      - 6975122, fresh clone, empty build
      - release (FAIL: record, two bench figures)
+     - +36.6
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,768
+     - 11,318
+   * - ``functional-eco`` (record again)
+     - 58c764a
+     - sign-off (PASS)
+     - +36.6
+     - 0
+     - +8.8
+     - 0 edges
+     - 0
+     - 63,768
+     - 11,318
+   * - ``release-1.2``
+     - 58c764a, fresh clone, empty build
+     - release (PASS)
      - +36.6
      - 0
      - +8.8

@@ -132,6 +132,11 @@ else in the patch; the release run of record ``release-1.2`` judged that layout.
     PASS  goals        7 of 7 items passed
     SIGNOFF PASS sru: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The record was taken again at commit 58c764a, on the layout of 6975122 with the testbench that
+prints the two freeze times as notes (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_THREADS=14``, 39 minutes): SIGNOFF PASS, 30 passed, with the same figures as above.
+``runs/signoff.csv`` holds that run.
+
 ``frozen`` counts 110 cells added, 50 removed, none resized or moved, and 314 nets with
 other wires (the stage counts 232 nets whose pins changed; the check also counts nets whose
 wires the router moved beside them). Its except list names the 50 removed cells and the ten

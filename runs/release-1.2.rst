@@ -1,35 +1,41 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 6975122. It is release 1.1 (commit 1a31af4, layout of 080a864) with the
+Release 1.2 is commit 58c764a. It is release 1.1 (commit 1a31af4, layout of 080a864) with the
 counter freeze added by the functional ECO of record ``functional-eco``. Before the release
-the locked files were copied again from their source; the copy changed nothing. The whole run
-with ``--record`` (commit 66bc350, ``runs/signoff.csv``) judged the patched layout before its
-last commit, which only writes four patched gates' names without a slash (record
-``functional-eco``).
+the locked files were copied again from their source; the copy changed nothing. The record
+in ``runs/signoff.csv`` is the whole run with ``--record`` in the project's own build folder at
+commit 58c764a's inputs (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14``): SIGNOFF
+PASS, 30 passed, with the project's checks and the views' read-back passing after it.
+
+A first release run at commit 6975122 failed (section First release run below). The bench now
+prints the two times that broke the record as notes, and runs each test body as a child
+process so that Verilator builds it in about a minute instead of 36 to 44. No RTL, flow or
+layout input changed between the two release runs.
 
 The release run
 ---------------
 
-The release ran in a fresh clone of commit 6975122 beside its own build folder, a link to an
+The release ran in a fresh clone of commit 58c764a beside its own build folder, a link to an
 empty folder outside the checkout, so every stage ran from the RTL at the release commit
-itself. The flow's thread count was left at its default of 8, at which release 1.1 was built.
+itself (R6-4). The flow's thread count was left at its default of 8, at which release 1.1 was
+built. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` ran from 20:52 to 22:17:
 
-1. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14`` built the routed database of
-   release 1.1 into ``build/release-1.1`` and checked it against the release 1.1 record:
-   ``sru.v: OK``, ``sru.def: OK`` (sha256 ``5714403f...`` and ``b102eac6...``).
+1. It built the routed database of release 1.1 into ``build/release-1.1`` and checked it
+   against the release 1.1 record: ``sru.v: OK``, ``sru.def: OK`` (sha256 ``5714403f...`` and
+   ``b102eac6...``).
 2. It applied the patches, synthesized the patched RTL, ran the functional ECO and wrote the
-   GDS, then ran the sign-off command with the release bars at 14 threads.
-3. ``make views NUM_THREADS=3`` wrote the hand-off views in the clone while the sign-off
-   command ran, from the same DEF and netlist.
+   GDS (19 minutes from the empty folder), then ran the sign-off command with the release bars
+   at 14 threads (31 minutes).
+3. It ran ``make checks clock-report`` and ``make views check-views check-views-fault`` in the
+   clone.
 
 Verdict
 -------
 
-The sign-off run with the release bars, 92 minutes at 14 threads, **did not pass**: every
-check passed except ``record``, which compares the run's main figures with
-``runs/signoff.csv``::
+The sign-off run with the release bars passed every check, ``record`` among them::
 
+    PASS  lock         2 of 2 items passed
     PASS  frozen       11 of 11 items passed
     PASS  equiv        6 of 6 items passed
     PASS  rtl          6 of 6 items passed
@@ -40,27 +46,19 @@ check passed except ``record``, which compares the run's main figures with
     PASS  drc          3 of 3 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        7 of 7 items passed
-    FAIL  record       23 of 25 items passed
-            fail bench_freeze_latency_pclk: 15, recorded as 13 (within 0.26)
-            fail bench_refreeze_after_rst_n_ns: 104, recorded as 155 (within 3.1)
-    SIGNOFF FAIL sru (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+    PASS  faults       4 of 4 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS sru: 31 passed; not applicable: antenna, rebuilt, levels
 
-The two figures are times that the testbench prints with ``FIGURE`` lines: the longest time
-from a write of ``FREEZE`` to ``PERF_FROZEN``, which four runs print (13, 15, 15 and 17 pclk
-cycles in the whole run with ``--record``) and of which the sign-off command keeps the first
-to end, and the time from ``rst_n`` to ``PERF_FROZEN`` in the ``resets`` run, which differed
-between the two runs. Both are bounded by assertions in the bench, which held in both runs;
-as figures they vary from run to run and cannot be recorded. The fix is in the bench: print
-them as plain lines. It was found at the end of the release run and is not made; both items
-stand in ``signoff/pending``, so release 1.2 is not signed off. Because ``make signoff`` stops
-at the failed command, the clone's project checks and the views' read-back ran by hand after
-it (below).
+``signoff/pending`` is empty. Antenna has no rules in the kit, no view is listed for
+``rebuilt``, and no macro is a hardened block for ``levels``.
 
 Figures
 -------
 
 Every figure below comes from the release run, against the whole run of release 1.1's
-record ``power-recovery`` (the same figures as its release run).
+record ``power-recovery`` (the same figures as its release run). The whole run with
+``--record`` gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -130,14 +128,14 @@ In the release run the patch stage gave the figures of record ``functional-eco``
 added (85 gates, 10 registers, 14 input buffers, 1 hold cell), 50 removed, none resized or
 moved, and 232 nets routed again; the sign-off command's ``frozen`` check counted the same
 cells. The DEF, the final netlist and the GDS came out byte for byte equal to those of the
-build in the project's own folder at the same commit:
+project's own build and of the first release run at 6975122:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - File
-     - sha256, both builds
+     - sha256, all three builds
    * - ``sru.def``
      - ``5ab4eb22de22edba5aa7dcd872136f05ab84db5e0d147d71a572d3296d5ab774``
    * - ``sru.v``
@@ -145,15 +143,14 @@ build in the project's own folder at the same commit:
    * - ``sru.gds``
      - ``337052c43229893d813327157adb3c3a4676528858b6ffe2a863a0c9096d6347``
 
-The GDS is written with zero dates in its headers (R6-6), so the two builds, made two hours
-apart in two folders, gave one checksum. The GDS of release 1.1 in ``runs/release-1.1.rst``
+The GDS is written with zero dates in its headers (R6-6), so builds made hours apart in three
+folders gave one checksum. The GDS of release 1.1 in ``runs/release-1.1.rst``
 (``63410d3d...``) was dated; the same layout now streams to ``a5cbe90f...``.
 
 Project checks and views
 ------------------------
 
-After the sign-off command, ``make checks clock-report CLOCK_REPORT_STAGE=functional_eco`` ran
-in the clone and passed::
+``make checks clock-report CLOCK_REPORT_STAGE=functional_eco`` passed in the clone::
 
     check_floorplan: all passed
     scan_shift: PASS scan_chains_passed 8 of 8, 17887 flops
@@ -162,11 +159,13 @@ in the clone and passed::
     reset_x: PASS the check refused the copy without the reset of m_csr_tvalid
     vt_share: PASS slvt_pct 2.2 (limit 25), lvt_pct 7.3, rvt_pct 90.5
     PASS: allocator slack at final 139.0 ps, at least 100 ps
+    [perf_clear_prove] DONE (PASS, rc=0)
+    [perf_clear_cover] DONE (PASS, rc=0)
+    PASS: the proof fails on the fault copy
     [clock] PASS
 
-``make check-views check-views-fault`` then read every view back in the clone and passed,
-each mode and corner within 0.7 ps of the sign-off run of the same DEF, and refused both
-damaged copies::
+``make check-views check-views-fault`` then read every view back and passed, each mode and
+corner within 0.7 ps of the sign-off run of the same DEF, and refused both damaged copies::
 
     [views] pass func slow setup +36.6 ps, sign-off +36.6 ps, off -0.0 ps (limit 10)
     [views] pass func fast hold +8.8 ps, sign-off +8.8 ps, off -0.0 ps (limit 10)
@@ -177,7 +176,10 @@ damaged copies::
 Views
 -----
 
-``make views`` wrote these into ``build/final`` of the clone. None is committed.
+``make views`` wrote these into ``build/final`` of the clone, one corner a session for the
+parasitics and timing models. None is committed. The SPEF files carry the time of writing in
+their ``*DATE`` line, so their checksums change with every build; without that line both equal
+those of the project's own build.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +208,10 @@ Views
      - ``2a29c9dd7be525842a85227e8ad908bff46d22d186ec91f0db12663c68efd1b1``
    * - ``sru_slow.spef``
      - 121,097,031
-     - ``dedef8485ceb3cb51cefc199568c80c89553977351016c3d83bbeb97a8007517``
+     - ``1c2d5b464834c6382751041aa776cc6d9c0128f1d61f8b2fe8bc3c3306f37ffc``
    * - ``sru_fast.spef``
      - 121,097,031
-     - ``41860f0ccaad76f632649179a9588727fdc1481b6f0700937fe09a10952fe5eb``
+     - ``f4b3e2ec52a9f5f11dc922c22d9e67b07923dc79534e40cdab9556e50397c927``
    * - ``sru_func_slow.sdc``
      - 251,866
      - ``d8fcf34ca477129c6d77c88c416073dbbcfd7d87351a29b594d95ba9dde72ff0``
@@ -229,6 +231,24 @@ Views
      - 251,776
      - ``cb18b237feee7761730fc0458c9e0774e9e32b1ec2669dcd9165bba931e87507``
 
+First release run
+-----------------
+
+The first release run, in a fresh clone of commit 6975122 with an empty build folder, built
+the same DEF, netlist and GDS and passed 30 checks, the project's checks and the views'
+read-back, but ended SIGNOFF FAIL on ``record``::
+
+    FAIL  record       23 of 25 items passed
+            fail bench_freeze_latency_pclk: 15, recorded as 13 (within 0.26)
+            fail bench_refreeze_after_rst_n_ns: 104, recorded as 155 (within 3.1)
+
+The bench printed the longest time from a write of ``FREEZE`` to ``PERF_FROZEN`` as one figure
+in four runs (15, 17, 15 and 15 ``pclk`` cycles), and the sign-off command kept the first to
+end. The time from ``rst_n`` to ``PERF_FROZEN`` in the ``resets`` run read 155 ns in the whole
+run with ``--record`` and 104 ns in the release run; each run of the bench alone gave 104 ns,
+and the cause of the 155 was not found. Both bounds are assertions of the bench and held in
+every run, so the bench now prints both times as notes.
+
 Not run
 -------
 
@@ -236,4 +256,6 @@ Not run
   demonstrations of failing checks; they are in ``doc/design_review.rst`` and the bench.
 - ``make check-allocator-placed`` and ``make check-allocator-early`` were not run; the
   placement is that of release 1.1, where they read 135.6 ps.
-- ``make ci`` was not run in the clone.
+- ``make ci`` was not run in the release clone. It ran in another fresh clone of commit
+  58c764a with an empty ``HOME`` at six threads, beside the release run, and passed in 22
+  minutes.

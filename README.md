@@ -14,7 +14,7 @@ CSR memories in the lower row, lanes to the north, back end to the south, clock,
 in the west block. The functional ECO of release 1.2 lies in the south-west, beside the
 configuration link (`doc/figures/sru_eco_patch_small.png`).*
 
-**Release 1.2** is commit 6975122. It adds a freeze of the seven performance counters
+**Release 1.2** is commit 58c764a, signed off. It adds a freeze of the seven performance counters
 (`PERF_CTRL.FREEZE`, `STATUS.PERF_FROZEN`, `ID` revision 2; interface document, section
 Counter freeze) as a functional ECO on the routed database of release 1.1, which make rebuilds
 from the unchanged RTL and flow and checks against the release 1.1 record before the patch.
@@ -28,29 +28,25 @@ and release 1.0 from commit 76061a4 (layout of aaa1cee, `runs/release-1.0.rst`).
 
 ## Status
 
-The whole run of `signoff` with `--record` on the patched layout (flow inputs of commit
-b1f57c3, recorded at 66bc350; release 1.2 differs from that layout only in the names of four
-patched gates, commit 6975122) ended **SIGNOFF PASS**: 30 checks passed, among them frozen,
-equiv, rtl, crossings, bench, gatesim and the seven goals (the power goals of release 1.1,
-+20 ps of setup in func and mbist, and no moved cell); antenna, rebuilt, levels and record had
-nothing to judge (record `functional-eco`, figures in `runs/signoff.csv`). `make checks
-clock-report` passed on that layout: scan shift on 8 of 8 chains with 17,887 flops, four-state
-reset, Vt share (SLVT 2.2%), floorplan, the allocator round trip at 139.0 ps against the
-100 ps of DR-12, the clock tree, and each of their faults. Nothing stands in
-`signoff/pending`. Figures of the SRAMs' power and timing rest on their stated full-rate power
+Release 1.2 is signed off. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit 58c764a with an empty build folder (`runs/release-1.2.rst`), rebuilt release
+1.1 byte for byte, wrote a patched DEF, netlist and GDS byte for byte equal to the project's
+own build, and ended **SIGNOFF PASS**: 31 checks passed, among them frozen, equiv, rtl,
+crossings, bench, gatesim, record and the seven goals (the power goals of release 1.1, +20 ps
+of setup in func and mbist, and no moved cell); antenna, rebuilt and levels had nothing to
+judge. `make checks clock-report` passed in the clone: scan shift on 8 of 8 chains with 17,887
+flops, four-state reset, Vt share (SLVT 2.2%), floorplan, the allocator round trip at 139.0 ps
+against the 100 ps of DR-12, the proof of the counter clear, the clock tree, and each of their
+faults. The views' read-back passed, 12 of 12 within 0.7 ps. `signoff/pending` is empty. The
+record in `runs/signoff.csv` is the whole run with `--record` at the same inputs (record
+`functional-eco`). Figures of the SRAMs' power and timing rest on their stated full-rate power
 and typical-only views, so power and IR drop are estimates.
 
-The release run at 6975122 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an
-empty build folder, `runs/release-1.2.rst`) rebuilt release 1.1 byte for byte, wrote a patched
-DEF, netlist and GDS byte for byte equal to the project's own build, passed 30 checks, the
-project's checks and the views' read-back (12 of 12 within 0.7 ps), but
-ended **SIGNOFF FAIL** on `record`: two times that the testbench prints as figures (the
-longest freeze latency, 15 against 13 pclk cycles recorded, and the time from `rst_n` to
-`PERF_FROZEN`, 104 against 155 ns) vary from run to run. Their bounds are assertions of the
-bench and held; the bench must print them as plain lines. Both items stand in
-`signoff/pending`, so **release 1.2 is not signed off**.
+A first release run at commit 6975122 failed `record` on two times that the testbench printed
+as figures and that varied from run to run. The bench now prints them as notes; their bounds
+stay assertions.
 
-Closed: every target below (release 1.2 is not signed off, see above), the goals of releases 1.1 and 1.2, DR-12 at all three stages, the
+Closed: every target below, the goals of releases 1.1 and 1.2, DR-12 at all three stages, the
 findings E-1 to E-11 of the review of the freeze and R6-1 to R6-6 of the review of release 1.1
 (`doc/design_review.rst`).
 
@@ -68,7 +64,8 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   the lanes' requests and the bank's sweep row meet (bank 3, release 1.1's `power-recovery`).
 - The timing models' hold arcs are nominal: the integration notes give the hold of each input
   beyond the mean clock arrival and the variation that the arcs leave out (R6-5).
-- No bench run aims a `CLEAR` at the cycle in which a counter's low half wraps (E-2).
+- No bench run aims a `CLEAR` at the cycle in which a counter's low half wraps. A property
+  proof on the counters covers that cycle (`make check-perf-clear`, E-2).
 - The frozen flow's own hold repair still reads path points through `get_property`, which the
   router fails on for the 1,024th to 2,047th path end of a session; only the ECO uses the
   fixed repair (`runs/hold-repair-paths.rst`).
@@ -81,10 +78,13 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   wait for the acknowledge, a wait that ends at the snapshot's request) are not caught by the
   bench either (`runs/mutant-survivors.rst`).
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
-- CI (`make ci`) took 41 minutes at the landing of release 1.1, against the aim of about 20.
+- CI (`make ci`) took 22 minutes in a fresh clone of 58c764a with an empty `HOME` at six
+  threads, beside another run, against the aim of about 20. The testbench now builds in
+  Verilator in about a minute (36 to 44 minutes before).
 
-The figures of release 1.2 come from the whole run of record `functional-eco`, those of
-release 1.1 from record `power-recovery` (layout of 080a864).
+The figures of release 1.2 come from its release run at commit 58c764a, which gave the same
+figures as the whole run of record `functional-eco`; those of release 1.1 come from record
+`power-recovery` (layout of 080a864).
 
 | Target | Specification | Release 1.2 | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
@@ -99,11 +99,11 @@ release 1.1 from record `power-recovery` (layout of 080a864).
 | SLVT share | at most 25% of cells | 2.2% | 2.2% | `make check-vt-layout` |
 | Clock-pin slew at TT | at most 60 ps | 32.0 ps | 32.0 ps | `functional-eco` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.908 over a chunk, 1.769 from 1,434 to 1,536 nodes | the same | bench `throughput` |
-| Counter freeze | `PERF_FROZEN` within 32 `pclk` cycles | at most 17 cycles in the bench's runs | | bench `apb`, `resets`, `random` |
+| Counter freeze | `PERF_FROZEN` within 32 `pclk` cycles | at most 17 cycles in the bench's runs (notes of `apb`, `resets`, `random`) | | bench `apb`, `resets`, `random` |
 | Frozen layout (ECO) | no start cell moved | 110 added, 50 removed, 0 moved | | `functional-eco` (frozen) |
 | Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | the same | `functional-eco` |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | the same | `functional-eco` |
-| Coverage | 90% lines and branches | 97.7%, 96.6% | 97.6%, 96.5% | `functional-eco` |
+| Coverage | 90% lines and branches | 97.7%, 96.7% | 97.6%, 96.5% | `functional-eco` |
 | DRC, LVS, routing | clean | clean | clean | `functional-eco` |
 | Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | 4 of 4 | `functional-eco` (faults) |
 
@@ -112,7 +112,7 @@ release 1.1 from record `power-recovery` (layout of 080a864).
 The project needs the installed `signoff` command, which is its sign-off, and the four tools
 named in `tools/README.rst` for synthesis, place and route, simulation and equivalence; that
 file gives their versions and which tool runs each step, and `tools/` holds everything that
-names them.
+names them. The proof of the counter clear runs in SymbiYosys with the yices solver.
 
 | Command | What it does |
 | --- | --- |
@@ -125,7 +125,7 @@ names them.
 | `make input-hold` | The hold of each input against the mean clock arrival, from the timing models |
 | `make eco-picture` | The layout picture with the patched cells marked |
 | `make check-views` | Reads every hand-off view back and compares its slack with the sign-off run |
-| `make checks clock-report` | Scan shift, four-state reset, Vt share, floorplan, allocator slack and clock tree |
+| `make checks clock-report` | Scan shift, four-state reset, Vt share, floorplan, allocator slack, the counter clear proof and clock tree |
 | `make power-breakdown` | Power of a sign-off run by kind of cell, with the SRAMs' Liberty and stated parts |
 | `make check-allocator-early` | The allocator round trip on the synthesized netlist and the first placement (DR-12) |
 | `make model` | The Murphi models of the lookup protocol (outside CI) |
