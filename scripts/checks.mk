@@ -19,11 +19,12 @@ SCAN_FAULT_CHAIN  ?= 0
 RESET_FAULT       ?= sru_csr_output.v:m_csr_tvalid
 
 .PHONY: checks check-scan check-scan-fault check-reset-rtl check-reset-netlist check-reset-fault \
-        check-vt-synth check-vt-layout check-perf-clear check-perf-clear-fault
+        check-vt-synth check-vt-layout check-perf-clear check-perf-clear-fault \
+        check-perf-frozen check-perf-frozen-fault
 
 checks: check-floorplan check-scan check-scan-fault check-reset-rtl check-reset-netlist \
         check-reset-fault check-vt-synth check-vt-layout check-allocator \
-        check-perf-clear check-perf-clear-fault
+        check-perf-clear check-perf-clear-fault check-perf-frozen check-perf-frozen-fault
 
 # Cell models and summary from the slow-corner Liberty
 $(CELL_MODELS): scripts/liberty_models.py $(WC_NLDM_LIB_FILES) $(MACRO_LEFS)
@@ -87,6 +88,29 @@ check-perf-clear-fault: eco-sources
 	cd $(CHECK_DIR)/perf_clear_fault && sby -f -j $(CHECK_THREADS) perf_clear.sby prove; \
 	  test $$? -eq 2 || { echo "FAIL: the proof did not fail on the fault copy"; exit 1; }
 	grep "Assert failed" $(CHECK_DIR)/perf_clear_fault/perf_clear_prove/logfile.txt
+	@echo "PASS: the proof fails on the fault copy"
+
+# Frozen counter view proof on the patched RTL
+# The fault copy loads status_frozen on every pclk edge instead of on the
+# snapshot copy alone.
+PERF_FROZEN_FILES = tests/formal/perf_frozen.sby tests/formal/perf_frozen.sv \
+  $(addprefix $(ECO_SRC_DIR)/rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
+  $(ECO_SRC_DIR)/tb/models/ICGx1_ASAP7_75t_R.v
+PERF_FROZEN_FAULT = /status_frozen <= snap_frozen;/d; s/if (snapshot_copy) begin/status_frozen <= snap_frozen;\n      &/
+
+check-perf-frozen: eco-sources
+	rm -rf $(CHECK_DIR)/perf_frozen && mkdir -p $(CHECK_DIR)/perf_frozen
+	cp $(PERF_FROZEN_FILES) $(CHECK_DIR)/perf_frozen/
+	cd $(CHECK_DIR)/perf_frozen && sby -f -j $(CHECK_THREADS) perf_frozen.sby prove
+
+check-perf-frozen-fault: eco-sources
+	rm -rf $(CHECK_DIR)/perf_frozen_fault && mkdir -p $(CHECK_DIR)/perf_frozen_fault
+	cp $(PERF_FROZEN_FILES) $(CHECK_DIR)/perf_frozen_fault/
+	sed -i "$(PERF_FROZEN_FAULT)" $(CHECK_DIR)/perf_frozen_fault/sru_config_link.v
+	! cmp -s $(ECO_SRC_DIR)/rtl/sru_config_link.v $(CHECK_DIR)/perf_frozen_fault/sru_config_link.v
+	cd $(CHECK_DIR)/perf_frozen_fault && sby -f -j $(CHECK_THREADS) perf_frozen.sby prove; \
+	  test $$? -eq 2 || { echo "FAIL: the proof did not fail on the fault copy"; exit 1; }
+	grep "Assert failed" $(CHECK_DIR)/perf_frozen_fault/perf_frozen_prove/logfile.txt
 	@echo "PASS: the proof fails on the fault copy"
 
 # Threshold voltage share
