@@ -127,7 +127,22 @@ the copy that goes with it. Two APB reads are at least two cycles apart and ``pr
 registered, and the wait for a fresh snapshot decides every case in which the bit rises, so
 no read at the ports was found that tells the mutant from the design. A bench that read
 ``STATUS`` and a ``PERF`` register in turn after a reset did not catch it either, and it stays
-a survivor, within the bars (28 of 30, 17 of 20).
+a survivor of the bench, within the bars (28 of 30, 17 of 20).
+
+A property proof now catches it at the register level. ``make check-perf-frozen`` proves on
+the patched ``sru_config_link``, by k-induction from a free start state with ``scan_en`` at 0,
+that whenever ``status_frozen`` is 1 the seven copies that the APB side returns equal the
+counter values of a snapshot captured while the freeze had settled, with no increment queued
+and no carry pending. ``make check-perf-frozen-fault`` plants mutant #95 in a copy, and the
+proof fails on it. The failing trace that the target reports starts from a power-up value of
+the snapshot's frozen bit, which the mutant loads into ``status_frozen`` after ``preset_n``
+while the copies still hold 0; a run outside the target that ignored captures before the
+first two ``clk`` edges failed in the case described above, a frozen snapshot whose flag
+arrives one ``pclk`` edge before its copy. The same claim stated on ``STATUS.PERF_FROZEN``
+itself was not decided: from a free start state the mutant fails through handshake states that
+no reset clears, and a 45-step bounded run from a drained reset did not reach
+``PERF_FROZEN`` = 1 even on the design, so it shows nothing. The sign-off command's mutant
+count is that of the bench and still lists #95 as a survivor.
 
 Seven variants of the freeze logic made by hand were also run with the bench. Four were
 caught (no restart of the wait on a reload, ``CLEAR`` ignored while frozen, ``FREEZE`` kept

@@ -74,9 +74,10 @@ Open, and not checked (details in `doc/integration.rst` and the records):
 - The kit's DRC deck ran on a sample of the die's windows in each whole run.
 - Two of the 30 mutants over all modules and three of the 20 in control logic survive, within
   the bars (93.3% and 85.0%). One survivor lies in the freeze logic and no read at the ports
-  was found that shows it; three variants of that logic made by hand (no settle register, no
-  wait for the acknowledge, a wait that ends at the snapshot's request) are not caught by the
-  bench either (`runs/mutant-survivors.rst`).
+  was found that shows it; a property proof added after the release (`make check-perf-frozen`)
+  catches it at the register level. Three variants of that logic made by hand (no settle
+  register, no wait for the acknowledge, a wait that ends at the snapshot's request) are not
+  caught by the bench (`runs/mutant-survivors.rst`).
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
 - CI (`make ci`) took 22 minutes in a fresh clone of 58c764a with an empty `HOME` at six
   threads, beside another run, against the aim of about 20. The testbench now builds in
