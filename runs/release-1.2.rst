@@ -249,6 +249,15 @@ run with ``--record`` and 104 ns in the release run; each run of the bench alone
 and the cause of the 155 was not found. Both bounds are assertions of the bench and held in
 every run, so the bench now prints both times as notes.
 
+The recorded 155 ns came from the whole run with ``--record`` at commit 66bc350. Its logs
+were not kept, so the candidate runs were repeated later in scratch clones of 66bc350 with
+``signoff run --only`` (version 1.6d): ``bench``, ``coverage`` and ``mutants`` with the
+bench of that commit, ``gatesim`` on its synthesized netlist (three random starts and all
+ones) with that bench, and ``gatesim`` on its patched netlist, rebuilt by make, with the
+bench of 58c764a. Every ``resets`` run among them, the mutants' runs included, read 104 ns,
+so the 155 ns was not reproduced. The only candidate left unrun is ``gatesim`` of that
+patched netlist with the bench of 66bc350 itself; the cause stays open.
+
 Not run
 -------
 

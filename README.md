@@ -42,6 +42,10 @@ record in `runs/signoff.csv` is the whole run with `--record` at the same inputs
 `functional-eco`). Figures of the SRAMs' power and timing rest on their stated full-rate power
 and typical-only views, so power and IR drop are estimates.
 
+The test command `make ci` passed in 1,220 s (20 minutes) in the CI of commit 16f6fb9, and in
+22 minutes in a fresh clone of 58c764a with an empty `HOME` at six threads beside the release
+run. The testbench builds in Verilator in about a minute (36 to 44 minutes before 58bf08f).
+
 A first release run at commit 6975122 failed `record` on two times that the testbench printed
 as figures and that varied from run to run. The bench now prints them as notes; their bounds
 stay assertions.
@@ -79,9 +83,6 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   register, no wait for the acknowledge, a wait that ends at the snapshot's request) are not
   caught by the bench (`runs/mutant-survivors.rst`).
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
-- CI (`make ci`) took 22 minutes in a fresh clone of 58c764a with an empty `HOME` at six
-  threads, beside another run, against the aim of about 20. The testbench now builds in
-  Verilator in about a minute (36 to 44 minutes before).
 
 The figures of release 1.2 come from its release run at commit 58c764a, which gave the same
 figures as the whole run of record `functional-eco`; those of release 1.1 come from record
