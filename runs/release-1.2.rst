@@ -254,9 +254,10 @@ were not kept, so the candidate runs were repeated later in scratch clones of 66
 ``signoff run --only`` (version 1.6d): ``bench``, ``coverage`` and ``mutants`` with the
 bench of that commit, ``gatesim`` on its synthesized netlist (three random starts and all
 ones) with that bench, and ``gatesim`` on its patched netlist, rebuilt by make, with the
-bench of 58c764a. Every ``resets`` run among them, the mutants' runs included, read 104 ns,
-so the 155 ns was not reproduced. The only candidate left unrun is ``gatesim`` of that
-patched netlist with the bench of 66bc350 itself; the cause stays open.
+bench of 58c764a, then again with the bench of 66bc350 itself. Every ``resets`` run among
+them, the mutants' runs included, read 104 ns, so the 155 ns was not reproduced from the
+committed inputs of 66bc350. The record run's own inputs were not kept, so whether they
+differed from that commit is not known; the cause stays open.
 
 Not run
 -------
