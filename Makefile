@@ -121,7 +121,6 @@ clean-flow:
 include flow/views.mk
 include flow/macros.mk
 include scripts/checks.mk
-include eco/eco.mk
 include model/murphi/model.mk
 
 # Continuous integration
@@ -132,7 +131,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
 ci: ci-function check-place check-floorplan check-floorplan-fault equiv ci-early
 
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/sru.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(NUM_THREADS)
 
 ci-early: $(BUILD_DIR)/detail_place.def
@@ -146,7 +145,7 @@ SIGNOFF_THREADS ?= $(NUM_THREADS)
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/sru.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
-	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=functional_eco
+	$(MAKE) checks clock-report CLOCK_REPORT_STAGE=eco
 	$(MAKE) views check-views check-views-fault
 
 # Run a script of your own in the router with the flow's settings

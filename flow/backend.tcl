@@ -41,15 +41,6 @@ proc repair_both_corners {hold_margin} {
   repair_hold $hold_margin
 }
 
-proc repair_hold {margin {port_extra 0}} {
-  set added [repair_hold_on_branches $margin $::env(HOLD_BRANCH_SETUP_FLOOR) \
-    $::env(HOLD_CELL) $::env(HOLD_BRANCH_PASSES) $port_extra]
-  report_figure hold_branch_cells $added
-  if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0
-  }
-}
-
 # Report setup and hold slack at each corner
 proc report_corner_figures {stage} {
   foreach corner {slow fast} {
@@ -91,20 +82,27 @@ proc mean {values} {
 # Repair hold at the fast corner on the branch that has setup slack
 # For each end under the margin, the worst hold path is walked back from
 # its end. Delay cells go in front of the first input pin whose late paths
-# keep the setup floor with the delay added at the slow corner, so that a
-# short branch gets the delay ahead of the point where it meets a late
-# path. Ends that start at an input port get port_extra on top of the
-# margin. Returns the number of cells added.
-proc repair_hold_on_branches {margin floor cell passes {port_extra 0}} {
+# keep the setup floor with the delay added at the slow corner. Ends that
+# start at an input port get port_extra on top of the margin. With
+# end_pins, only the paths to those pins are repaired. Returns the number
+# of cells added.
+proc repair_hold_on_branches {margin floor cell passes {port_extra 0} {end_pins {}}} {
   set added 0
   set per_cell_ps $::env(HOLD_CELL_FAST_PS)
   set slow_ratio $::env(HOLD_CELL_SLOW_RATIO)
+  set scope {}
+  if {[llength $end_pins]} {
+    set scope [list -to $end_pins]
+  }
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    set ends [find_timing_paths {*}$scope -path_delay min -scenes fast -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra - 0.05}] -sort_by_slack]
-    set placed 0
-    set unplaced 0
     set under 0
+    set placed 0
+    set cells 0
+    set no_room 0
+    set shared 0
+    set unread {}
     set done {}
     foreach end $ends {
       set end_margin $margin
@@ -117,14 +115,28 @@ proc repair_hold_on_branches {margin floor cell passes {port_extra 0}} {
       }
       incr under
       set count [expr {int(ceil($need / $per_cell_ps))}]
-      set chosen ""
-      # Points at ports have no pin
+
+      # Read the pins of the path with the point's own pin method
+      # get_property fails on the points of the 1,024th to 2,047th path
+      # end that the router finds in a session, as if they had no pin. An
+      # end whose path cannot be read stops the repair, so that it is
+      # never taken for an end without setup room.
       set pins {}
+      set readable 1
       foreach point [lrange [get_property $end points] 1 end] {
-        if {![catch {get_property $point pin} pin] && [get_pins -quiet $pin] ne ""} {
-          lappend pins $pin
+        if {[catch {$point pin} pin] || $pin in {"" NULL}} {
+          set readable 0
+          break
         }
+        lappend pins $pin
       }
+      if {!$readable} {
+        lappend unread [get_full_name [get_property $end endpoint]]
+        continue
+      }
+
+      # Walk back to the first input pin that keeps the setup floor
+      set chosen ""
       for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
         set pin [lindex $pins $index]
         if {[get_property $pin direction] ne "input"} {
@@ -136,24 +148,63 @@ proc repair_hold_on_branches {margin floor cell passes {port_extra 0}} {
           break
         }
       }
-      if {$chosen eq "" || [dict exists $done [get_full_name $chosen]]} {
-        incr unplaced
+      if {$chosen eq ""} {
+        incr no_room
+        continue
+      }
+      if {[dict exists $done [get_full_name $chosen]]} {
+        incr shared
         continue
       }
       dict set done [get_full_name $chosen] 1
+
+      # Chain the delay cells in front of the chosen pin
       set load $chosen
       for {set step 0} {$step < $count} {incr step} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
           -buffer_name hold_branch -net_name hold_branch]
         set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction==input"]
+        incr cells
         incr added
       }
       incr placed
     }
-    report_figure hold_branch_pass "$pass: $under ends under [format %.1f $margin] ps, $placed repaired, $unplaced left, worst hold [format %.1f [worst_slack -min -corner fast]] ps"
-    if {!$under} {
+    report_figure hold_branch_pass [format "%d: %d ends under %.1f ps, %d repaired with %d cells, %d left (%d without setup room, %d behind a pin already delayed), worst hold %.1f ps, worst setup %.1f ps" \
+      $pass $under $margin $placed $cells [expr {$no_room + $shared + [llength $unread]}] \
+      $no_room $shared [worst_hold $end_pins] [worst_slack -max]]
+    if {[llength $unread]} {
+      error "repair_hold_on_branches: no pins read on the paths to [llength $unread] ends, first [lindex $unread 0]"
+    }
+
+    # Stop once a pass adds nothing, since the next would find the same
+    if {!$under || !$placed} {
       break
     }
   }
   return $added
+}
+
+# Report the worst hold slack at the fast corner, over the given ends or all
+proc worst_hold {end_pins} {
+  if {![llength $end_pins]} {
+    return [worst_slack -min -corner fast]
+  }
+  set worst [find_timing_paths -to $end_pins -path_delay min -scenes fast \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst]} {
+    return INF
+  }
+  return [get_property [lindex $worst 0] slack]
+}
+
+# Repair hold on the branches, then what is left under 0
+# The router's own repair takes every end under 0 in the design, not only
+# those given, so it runs only where one of them fails.
+proc repair_hold {margin {port_extra 0} {end_pins {}}} {
+  set added [repair_hold_on_branches $margin $::env(HOLD_BRANCH_SETUP_FLOOR) \
+    $::env(HOLD_CELL) $::env(HOLD_BRANCH_PASSES) $port_extra $end_pins]
+  report_figure hold_branch_cells $added
+  if {[worst_hold $end_pins] < 0} {
+    repair_timing -hold -hold_margin 0
+  }
 }

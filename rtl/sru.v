@@ -72,6 +72,9 @@ wire [11:0] reg_node_limit;
 wire [11:0] reg_edge_limit;
 wire        config_write;
 wire        perf_clear;
+wire        perf_write;
+wire        perf_freeze;
+wire        perf_frozen;
 wire [4:0]  status_flags;
 wire [1:0]  error_set;
 wire [15:0] chunk_count;
@@ -101,7 +104,10 @@ sru_apb u_apb (
     .reg_edge_limit(reg_edge_limit),
     .config_write(config_write),
     .perf_clear(perf_clear),
+    .perf_write(perf_write),
+    .perf_freeze(perf_freeze),
     .status_flags(status_flags),
+    .perf_frozen(perf_frozen),
     .error_set(error_set),
     .chunk_count(chunk_count),
     .last_chunk(last_chunk),
@@ -142,7 +148,10 @@ sru_config_link u_config_link (
     .reg_edge_limit(reg_edge_limit),
     .config_write(config_write),
     .perf_clear(perf_clear),
+    .perf_write(perf_write),
+    .perf_freeze(perf_freeze),
     .status_flags(status_flags),
+    .perf_frozen(perf_frozen),
     .error_set(error_set),
     .chunk_count(chunk_count),
     .last_chunk(last_chunk),

@@ -21,8 +21,11 @@ module sru_apb (
   output reg  [11:0] reg_edge_limit,
   output wire        config_write,
   output wire        perf_clear,
+  output wire        perf_write,
+  output reg         perf_freeze,
 
   input  wire [4:0]  status_flags,
+  input  wire        perf_frozen,
   input  wire [1:0]  error_set,
   input  wire [15:0] chunk_count,
   input  wire [31:0] last_chunk,
@@ -52,7 +55,7 @@ module sru_apb (
   localparam [3:0] ADDR_PERF_STALL         = 4'hE;
   localparam [3:0] ADDR_PERF_CTRL          = 4'hF;
 
-  localparam [31:0] ID_VALUE = 32'h5352_0001;
+  localparam [31:0] ID_VALUE = 32'h5352_0002;
 
   reg  [1:0]  error_flags;
   reg  [31:0] read_value;
@@ -72,7 +75,16 @@ module sru_apb (
   wire write_error = write_access & (word == ADDR_ERROR);
 
   assign config_write = write_ctrl | write_node_limit | write_edge_limit;
-  assign perf_clear = write_access & (word == ADDR_PERF_CTRL) & apb_pwdata[0];
+  assign perf_write = write_access & (word == ADDR_PERF_CTRL);
+  assign perf_clear = perf_write & apb_pwdata[0];
+
+  // Counter freeze
+  always @(posedge pclk) begin
+    if (apb_reset)
+      perf_freeze <= 1'b0;
+    else if (perf_write)
+      perf_freeze <= apb_pwdata[1];
+  end
 
   // Configuration registers
   always @(posedge pclk) begin
@@ -105,7 +117,7 @@ module sru_apb (
       ADDR_CTRL:               read_value = {31'd0, reg_enable};
       ADDR_NODE_LIMIT:         read_value = {20'd0, reg_node_limit};
       ADDR_EDGE_LIMIT:         read_value = {20'd0, reg_edge_limit};
-      ADDR_STATUS:             read_value = {27'd0, status_flags};
+      ADDR_STATUS:             read_value = {26'd0, perf_frozen, status_flags};
       ADDR_ERROR:              read_value = {30'd0, error_flags};
       ADDR_CHUNKS:             read_value = {16'd0, chunk_count};
       ADDR_LAST_CHUNK:         read_value = last_chunk;
@@ -116,6 +128,7 @@ module sru_apb (
       ADDR_PERF_REPLAY_COLL:   read_value = count_replay_coll;
       ADDR_PERF_REPLAY_CREDIT: read_value = count_replay_credit;
       ADDR_PERF_STALL:         read_value = count_stall;
+      ADDR_PERF_CTRL:          read_value = {30'd0, perf_freeze, 1'b0};
       default:                 read_value = 32'd0;
     endcase
   end

@@ -6,7 +6,7 @@ CELL_MODELS    = $(CHECK_DIR)/cells.v
 CELL_SUMMARY   = $(CHECK_DIR)/cells.json
 MACRO_MODELS   = $(foreach m,$(MACRO_NAMES),tb/models/$(m).v)
 RTL_MODELS     = $(sort $(wildcard tb/models/*.v))
-SYNTH_NETLIST_FILE = build/eco/synth.v
+SYNTH_NETLIST_FILE = build/flow/synth.v
 PLACED_NETLIST = $(CHECK_DIR)/detail_place.v
 FINAL_NETLIST  = build/final/sru.v
 
@@ -54,60 +54,59 @@ check-scan-fault: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	  --chains $(SCAN_CHAINS) --pclk-chain $(SCAN_PCLK_CHAIN) --break-chain $(SCAN_FAULT_CHAIN)
 
 # Four-state reset: RTL, netlist, and a copy without one reset
-# The RTL is that of the release, the patched copy.
-check-reset-rtl: eco-sources
-	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(ECO_RTL) --sim "$(check_sim)" \
+check-reset-rtl:
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
 	  --work $(CHECK_DIR)/reset_rtl
 
 check-reset-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/reset_x.py --design $(CELL_MODELS) $(MACRO_MODELS) $(LAYOUT_NETLIST) \
 	  --sim "$(check_sim)" --work $(CHECK_DIR)/reset_netlist
 
-check-reset-fault: eco-sources
-	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(ECO_RTL) --sim "$(check_sim)" \
+check-reset-fault:
+	$(PYTHON) scripts/reset_x.py --design $(RTL_MODELS) $(VERILOG_FILES) --sim "$(check_sim)" \
 	  --work $(CHECK_DIR)/reset_fault --seeds 1 --drop-reset $(RESET_FAULT)
 
-# Counter clear and freeze proof on the patched RTL
+# Counter clear proof
 # The fault copy keeps the carry of a wrap through a clear, and the fault
 # target passes only when the proof fails on it.
 PERF_CLEAR_FILES = tests/formal/perf_clear.sby tests/formal/perf_clear.sv \
-  $(addprefix $(ECO_SRC_DIR)/rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
-  $(ECO_SRC_DIR)/tb/models/ICGx1_ASAP7_75t_R.v
+  $(addprefix rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
+  tb/models/ICGx1_ASAP7_75t_R.v
 PERF_CLEAR_FAULT = s/carry <= 1'b0;/carry <= low_sum[16] \& !core_reset;/
 
-check-perf-clear: eco-sources
+check-perf-clear:
 	rm -rf $(CHECK_DIR)/perf_clear && mkdir -p $(CHECK_DIR)/perf_clear
 	cp $(PERF_CLEAR_FILES) $(CHECK_DIR)/perf_clear/
 	cd $(CHECK_DIR)/perf_clear && sby -f -j $(CHECK_THREADS) perf_clear.sby
 
-check-perf-clear-fault: eco-sources
+check-perf-clear-fault:
 	rm -rf $(CHECK_DIR)/perf_clear_fault && mkdir -p $(CHECK_DIR)/perf_clear_fault
 	cp $(PERF_CLEAR_FILES) $(CHECK_DIR)/perf_clear_fault/
 	sed -i "$(PERF_CLEAR_FAULT)" $(CHECK_DIR)/perf_clear_fault/sru_config_link.v
-	! cmp -s $(ECO_SRC_DIR)/rtl/sru_config_link.v $(CHECK_DIR)/perf_clear_fault/sru_config_link.v
+	! cmp -s rtl/sru_config_link.v $(CHECK_DIR)/perf_clear_fault/sru_config_link.v
 	cd $(CHECK_DIR)/perf_clear_fault && sby -f -j $(CHECK_THREADS) perf_clear.sby prove; \
 	  test $$? -eq 2 || { echo "FAIL: the proof did not fail on the fault copy"; exit 1; }
 	grep "Assert failed" $(CHECK_DIR)/perf_clear_fault/perf_clear_prove/logfile.txt
 	@echo "PASS: the proof fails on the fault copy"
 
-# Frozen counter view proof on the patched RTL
+# Frozen counter view proof
 # The fault copy loads status_frozen on every pclk edge instead of on the
 # snapshot copy alone.
 PERF_FROZEN_FILES = tests/formal/perf_frozen.sby tests/formal/perf_frozen.sv \
-  $(addprefix $(ECO_SRC_DIR)/rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
-  $(ECO_SRC_DIR)/tb/models/ICGx1_ASAP7_75t_R.v
+  $(addprefix rtl/,sru_config_link.v sru_sync.v sru_clock_gate.v) \
+  tb/models/ICGx1_ASAP7_75t_R.v
 PERF_FROZEN_FAULT = /status_frozen <= snap_frozen;/d; s/if (snapshot_copy) begin/status_frozen <= snap_frozen;\n      &/
 
-check-perf-frozen: eco-sources
+check-perf-frozen:
 	rm -rf $(CHECK_DIR)/perf_frozen && mkdir -p $(CHECK_DIR)/perf_frozen
 	cp $(PERF_FROZEN_FILES) $(CHECK_DIR)/perf_frozen/
 	cd $(CHECK_DIR)/perf_frozen && sby -f -j $(CHECK_THREADS) perf_frozen.sby prove
 
-check-perf-frozen-fault: eco-sources
+check-perf-frozen-fault:
 	rm -rf $(CHECK_DIR)/perf_frozen_fault && mkdir -p $(CHECK_DIR)/perf_frozen_fault
 	cp $(PERF_FROZEN_FILES) $(CHECK_DIR)/perf_frozen_fault/
 	sed -i "$(PERF_FROZEN_FAULT)" $(CHECK_DIR)/perf_frozen_fault/sru_config_link.v
-	! cmp -s $(ECO_SRC_DIR)/rtl/sru_config_link.v $(CHECK_DIR)/perf_frozen_fault/sru_config_link.v
+	! cmp -s rtl/sru_config_link.v $(CHECK_DIR)/perf_frozen_fault/sru_config_link.v
 	cd $(CHECK_DIR)/perf_frozen_fault && sby -f -j $(CHECK_THREADS) perf_frozen.sby prove; \
 	  test $$? -eq 2 || { echo "FAIL: the proof did not fail on the fault copy"; exit 1; }
 	grep "Assert failed" $(CHECK_DIR)/perf_frozen_fault/perf_frozen_prove/logfile.txt

@@ -1,41 +1,11 @@
 # Bacolod-SRU sign-off configuration, flat block
 include = "signoff/sru.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/flow/synth.v"
 def = "build/final/sru.def"
 gds = "build/final/sru.gds"
-
-# Release 1.2 is a functional ECO on the routed database of release 1.1, which the flow
-# rebuilds and checks against the release record before the patch.
-[frozen]
-start = "build/release-1.1/sru.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = [
-  # Removed: the old logic of the changed register inputs, which drives nothing once the
-  # patch has reconnected them (the functional ECO stage's "removed" lines)
-  "_055196_", "_055203_", "_055205_", "_055215_",
-  "_055216_", "_055219_", "_055220_", "_055223_",
-  "_055224_", "_055225_", "_055254_", "_055255_",
-  "_055256_", "_055257_", "_055258_", "_055259_",
-  "_057070_", "_057071_", "_057072_", "_057073_",
-  "_057076_", "_057077_", "_057078_", "_057079_",
-  "_057080_", "_057081_", "_057082_", "_057083_",
-  "_057084_", "_057085_", "_057086_", "_057087_",
-  "_057088_", "_057089_", "_057090_", "_057091_",
-  "_057092_", "_078575_", "_078576_", "load_slew6881",
-  "load_slew7113", "rebuffer6433", "rebuffer6434", "rebuffer6547",
-  "rebuffer6548", "rebuffer6549", "rebuffer6567", "rebuffer6568",
-  "rebuffer738", "rebuffer739",
-  # Added sinks: the ten new registers, each on the leaf net of a register of its own clock
-  # (the settle and wait registers are two and three bits)
-  "u_apb.perf_freeze$_DFFE_PP_", "u_config_link.cfg_freeze$_SDFFE_PP0P_",
-  "u_config_link.freeze_settle*", "u_config_link.freeze_wait*", "u_config_link.snap_frozen$_DFF_P_",
-  "u_config_link.status_frozen$_DFFE_PP_", "u_config_link.xfer_freeze$_DFFE_PP_",
-]
-reason = "release 1.2 adds the counter freeze by a functional ECO: the changed cones are copied from the synthesized netlist, the old cones that drive nothing are removed, the new registers join the clock tree's leaf nets, and the rest of the layout is locked"
 
 # Modes, the main one first
 [[mode]]
@@ -306,11 +276,6 @@ min = 0.020
 [[goal]]
 figure = "setup_slack_mbist_SS_ns"
 min = 0.020
-
-# Functional ECO of release 1.2: no cell of release 1.1 moves
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # IR feed points at the chip's bumps
 [power]

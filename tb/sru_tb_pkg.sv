@@ -123,12 +123,19 @@ package sru_tb_pkg;
   endfunction
 
   // Random key with this home slot and odd step
+  // Keep it out of line, because the inlined copies of the solver, with their loops
+  // unrolled, made up half of the C++ code of the main initial block in Verilator. It
+  // touches only the generator and solver state, which no continuous assignment or event
+  // control depends on, so the warning that Verilator cannot schedule it does not apply.
+  /*verilator lint_off IMPURE*/
   function automatic logic [31:0] key_with(logic [10:0] home, logic [10:0] step);
+    /*verilator no_inline_task*/
     logic [31:0] free_part;
     free_part = rand32();
     free_part ^= solve_hash(hash_bits(free_part));
     return solve_hash({step[10:1], home}) ^ free_part;
   endfunction
+  /*verilator lint_on IMPURE*/
 
   function automatic int home_bank(logic [31:0] key);
     logic [10:0] h;
