@@ -151,7 +151,10 @@ chunk's node-over flag, and every edge that has such an ID is dropped from the C
 ``s_edge_tready`` is low while ``rst_n`` is low, without waiting for a clock edge. After reset
 it stays low until the core has cleared its tables and received its configuration (see Resets).
 Between chunks it is low until the tables of the previous chunk have been cleared, while
-``CTRL.ENABLE`` is 0, and while a memory BIST run is requested or running. Within a chunk it
+``CTRL.ENABLE`` is 0, and while a memory BIST run is requested or running. After the falling
+edge of ``tck`` at which Update-DR sets the run request, a chunk can start at the latest on the
+third rising edge of ``clk`` (the fourth when the request's synchronizer misses the change), and
+no chunk starts again until MBIST_STATUS shows done. Within a chunk it
 falls only for back-pressure. Once the first beat of a chunk has been accepted, the chunk is
 accepted to its last beat whatever the state of ``CTRL.ENABLE`` or of a BIST request.
 
@@ -479,8 +482,10 @@ to degree banks 0 to 3. Setting the run request starts a run. The core first sto
 chunks and finishes the chunk it has started, with both of its output streams. It then tests
 the macros, clears them, and sets done, with pass when no flag is set. Clearing the request
 during a run aborts it. The core then clears the macros and sets done and aborted. Chunks can
-start again once the macros are clear. The status holds until the next run, and a new run needs
-the request to be cleared and set again.
+start again once done is set. The status holds until the next run, and a new run needs the
+request to be cleared and set again. Pass, aborted and the fail flags change only after done has
+been 0 for 1,023 ``clk`` cycles, and done rises at least 1,023 cycles after they last changed, so
+each capture reads one consistent status while ``tck`` runs at 1 MHz or faster.
 
 Resets
 ------
@@ -489,13 +494,17 @@ Each reset acts on its own clock domain alone.
 
 ``rst_n`` resets the core, including the BIST sequencer and the core side of both crossings.
 A chunk in progress is lost, and its output streams stop at the next clock edge without
-completing. A BIST run is aborted. After ``rst_n`` rises, the core clears its tables
+completing. A BIST run is aborted. MBIST_STATUS shows busy and done 0 from the reset on, and
+pass, aborted and the fail flags keep their values until 1,023 ``clk`` cycles after ``rst_n``
+rises. They then clear, and when the run request was held through the reset, aborted is set and
+done follows 1,023 cycles later. After ``rst_n`` rises, the core clears its tables
 (256 cycles) and asks the APB side for the configuration. ``s_edge_tready`` rises when both are
 done, at most 300 core cycles plus 8 ``pclk`` cycles after ``rst_n`` rises. Hold ``rst_n`` low
 for at least 4 ``clk`` cycles.
 
 ``preset_n`` returns the APB registers to their reset values. When it rises, the APB side sends
-these values to the core, so that both copies agree again. A chunk in progress continues with
+these values to the core, so that both copies agree again. The core takes no configuration
+while ``preset_n`` is low, so after both resets it waits for these values. A chunk in progress continues with
 the values it started with. ``apb_pready`` is low while ``preset_n`` is low, without waiting for a
 clock edge, and for two ``pclk`` edges after it rises. Hold ``preset_n`` low for at least 4
 ``pclk`` cycles.

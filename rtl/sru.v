@@ -277,6 +277,7 @@ sru_chunk_ctrl u_chunk_ctrl (
     .bist_request(bist_request),
     .bist_grant(bist_grant),
     .bist_release(bist_release),
+    .bist_busy(bist_busy),
     .clean(clean),
     .backend_busy(backend_busy),
     .chunk_done(chunk_done),

@@ -31,6 +31,7 @@ module sru_chunk_ctrl (
   input  wire        bist_request,
   output wire        bist_grant,
   input  wire        bist_release,
+  input  wire        bist_busy,
 
   output wire        clean,
   output wire        backend_busy,
@@ -276,7 +277,8 @@ module sru_chunk_ctrl (
   assign bist_grant  = (bist_state == BIST_GRANT);
   // A chunk starts only once the previous node map, status beat included, has left. Otherwise
   // short chunks behind a stalled m_node could stack status beats beyond the collector.
-  assign lookup_open = clean & cfg_valid & cfg_enable & (bist_state == BIST_NONE)
+  // No chunk starts from a BIST request until the run reports done.
+  assign lookup_open = clean & cfg_valid & cfg_enable & (bist_state == BIST_NONE) & ~bist_busy
                      & ~(bist_request & bist_armed) & (front == FRONT_IDLE) & node_map_idle;
 
 endmodule

@@ -238,10 +238,24 @@ module sru_config_link (
     .q     (snapshot_request_sync)
   );
 
+  // Bring the APB side's reset into the clock domain
+  // Until the first pclk edge of that reset, the request can hold a level
+  // from before it, with transfer registers that were never loaded. No
+  // request is answered while the reset is seen here, and a request seen
+  // after it was raised by the APB side.
+  wire apb_reset_sync;
+
+  sru_sync u_apb_reset_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (apb_reset),
+    .q     (apb_reset_sync)
+  );
+
   // Capture the configuration on a new request
   // The acknowledge has no reset and clears only when the request falls, so
   // a request that the APB side saw answered is never answered twice.
-  wire config_capture = config_request_sync & !config_ack & !core_reset;
+  wire config_capture = config_request_sync & !config_ack & !core_reset & !apb_reset_sync;
 
   always @(posedge clk) begin
     config_ack <= (config_ack | config_capture) & config_request_sync;

@@ -33,10 +33,11 @@ module sru_mbist (
   localparam [3:0] DESELECT     = 4'd7;
   localparam [3:0] WAIT_UNGRANT = 4'd8;
   localparam [3:0] END_SETTLE   = 4'd9;
+  localparam [3:0] RESET_SETTLE = 4'd10;
 
   // The status bits cross to tck on separate synchronizers. Results change at
-  // least SETTLE_CYCLES before done rises and after done falls, which keeps a
-  // capture consistent for any tck faster than 1 MHz.
+  // least SETTLE_CYCLES before done rises and after done falls, the core reset
+  // included, which keeps a capture consistent for any tck faster than 1 MHz.
   localparam [9:0] SETTLE_CYCLES = 10'd1023;
 
   // The select fans out to every collar and mux, so it gets time to settle
@@ -58,6 +59,9 @@ module sru_mbist (
   // Arm on a low request, so a new run needs the request to fall and rise
   reg armed;
 
+  // Report a run cut short by the core reset
+  reg reset_abort;
+
   // Run the control state machine
   reg [3:0]  state;
   reg [9:0]  wait_count;
@@ -78,16 +82,24 @@ module sru_mbist (
   wire wait_over = (wait_count == 10'd0);
   wire abort_now = ~request_sync & ~aborting;
 
+  // Take a new request at once, so chunk control stops starting chunks
+  // while the status settles. Not in WAIT_UNGRANT, where chunk control
+  // must first see the request low after the release.
+  wire take_state = (state == IDLE) | (state == RESET_SETTLE) | (state == END_SETTLE);
+  wire take       = armed & request_sync & ~request_q & take_state;
+
   // Stop the engine one cycle after an abort, to keep the request off its
   // address path
   reg engine_stop;
 
   always @(posedge clk) begin
+    // Clear done at once and the results a settle window later
     if (core_reset) begin
-      state        <= IDLE;
+      state        <= RESET_SETTLE;
       engine_stop  <= 1'b0;
-      wait_count   <= 10'd0;
+      wait_count   <= SETTLE_CYCLES;
       after_reset  <= 1'b1;
+      reset_abort  <= 1'b0;
       aborting     <= 1'b0;
       armed        <= 1'b0;
       request_q    <= 1'b0;
@@ -97,12 +109,13 @@ module sru_mbist (
       engine_start <= 1'b0;
       busy         <= 1'b0;
       done         <= 1'b0;
-      pass         <= 1'b0;
-      aborted      <= 1'b0;
-      fail_status  <= 14'd0;
     end else begin
       if (!request_sync)
         armed <= 1'b1;
+      if (take) begin
+        armed     <= 1'b0;
+        request_q <= 1'b1;
+      end
       after_reset  <= 1'b0;
       engine_stop  <= abort_now;
       release_q    <= 1'b0;
@@ -112,14 +125,25 @@ module sru_mbist (
         wait_count <= wait_count - 10'd1;
 
       case (state)
-        IDLE: begin
-          // Report a run cut short by the core reset
-          if (after_reset && request_sync) begin
-            done    <= 1'b1;
-            aborted <= 1'b1;
+        // A request held through the reset was a run cut short
+        RESET_SETTLE: begin
+          if (after_reset)
+            reset_abort <= request_sync;
+          if (wait_over) begin
+            pass        <= 1'b0;
+            aborted     <= reset_abort;
+            fail_status <= 14'd0;
+            if (reset_abort) begin
+              wait_count <= SETTLE_CYCLES;
+              state      <= END_SETTLE;
+            end else begin
+              state <= IDLE;
+            end
           end
-          if (armed && request_sync) begin
-            armed      <= 1'b0;
+        end
+
+        IDLE: begin
+          if (take || request_q) begin
             busy       <= 1'b1;
             done       <= 1'b0;
             aborting   <= 1'b0;
@@ -128,19 +152,16 @@ module sru_mbist (
           end
         end
 
+        // Keep the results until done has been low for the settle window.
+        // An abort here still waits for the grant, which the request
+        // already asks for.
         START_SETTLE: begin
-          if (abort_now) begin
-            aborting    <= 1'b1;
+          if (abort_now)
+            aborting <= 1'b1;
+          if (wait_over) begin
             pass        <= 1'b0;
-            aborted     <= 1'b1;
+            aborted     <= aborting | abort_now;
             fail_status <= 14'd0;
-            wait_count  <= SETTLE_CYCLES;
-            state       <= END_SETTLE;
-          end else if (wait_over) begin
-            pass        <= 1'b0;
-            aborted     <= 1'b0;
-            fail_status <= 14'd0;
-            request_q   <= 1'b1;
             state       <= WAIT_GRANT;
           end
         end
@@ -333,7 +354,7 @@ module sru_mbist (
   assign bist_data  = data_q;
   assign bist_clear = clear_q;
 
-  assign bist_request = request_q;
+  assign bist_request = request_q | take;
   assign bist_release = release_q;
   assign bist_busy    = busy;
 

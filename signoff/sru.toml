@@ -193,13 +193,13 @@ reason = "tkeep marks whole edges, so only bit 8e of each edge is read; no regis
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_link.config_ack", "u_config_link.config_request", "u_config_link.reload_request", "u_config_link.snapshot_ack", "u_config_link.snapshot_request", "u_mbist.aborted", "u_mbist.busy", "u_mbist.done", "u_mbist.fail_status", "u_mbist.pass", "u_tap.run_bit"]
-reason = "handshake requests and acknowledges, and BIST status bits that are stable while done is read, each through a two-flop synchronizer"
+from = ["u_config_link.config_ack", "u_config_link.config_request", "u_config_link.reload_request", "u_config_link.snapshot_ack", "u_config_link.snapshot_request", "u_mbist.aborted", "u_mbist.busy", "u_mbist.done", "u_mbist.fail_status", "u_mbist.pass", "u_reset_apb.reset_stage2", "u_tap.run_bit"]
+reason = "handshake requests and acknowledges, the APB side's reset that holds off the configuration capture, and BIST status bits, each through a two-flop synchronizer; the BIST results change only while done has been low for 1,023 clk cycles and at least 1,023 cycles before done rises, the core reset included, so they are stable while done is read"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_link.snap_status", "u_config_link.snap_frozen", "u_config_link.snap_last_chunk", "u_config_link.snap_error", "u_config_link.snap_chunks", "u_config_link.snap_counts", "u_config_link.xfer_clear", "u_config_link.xfer_freeze", "u_config_link.xfer_node_limit", "u_config_link.xfer_enable", "u_config_link.xfer_edge_limit"]
-reason = "held snapshot and transfer registers, captured on the other side only when the synchronized acknowledge or request of the handshake says they are stable; the counter freeze (xfer_freeze to cfg_freeze) and its settled mark (snap_frozen to status_frozen) travel in these two handshakes"
+reason = "held snapshot and transfer registers, captured on the other side only when the synchronized acknowledge or request of the handshake says they are stable; the core takes a request only while it does not see the APB side's reset, whose first pclk edge clears a request level left from before it, so the transfer registers were loaded for every request taken; the counter freeze (xfer_freeze to cfg_freeze) and its settled mark (snap_frozen to status_frozen) travel in these two handshakes"
 
 # The reset synchronizers assert asynchronously through their clear pins, so the pins reach
 # every register's synchronous reset input. Release is synchronized by the two flops, and a
