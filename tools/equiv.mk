@@ -17,7 +17,7 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach w,$(1),'$(w)')))]
 
-.PHONY: equiv equiv-synth equiv-eco
+.PHONY: equiv equiv-synth
 
 # Reference from the RTL
 # The macros are black boxes, so the job compares them at their pins. Their
@@ -38,11 +38,6 @@ define reference_recipe
 endef
 $(EQUIV_REFERENCE): $(VERILOG_FILES) $(EQUIV_MACRO_MODELS) tools/equiv.mk
 	$(call reference_recipe,$(VERILOG_FILES))
-
-# Reference from the patched RTL of the functional ECO
-EQUIV_ECO_REFERENCE = $(EQUIV_DIR)/reference_eco/sru.v
-$(EQUIV_ECO_REFERENCE): build/eco/src/applied $(EQUIV_MACRO_MODELS) tools/equiv.mk
-	$(call reference_recipe,$(addprefix build/eco/src/,$(VERILOG_FILES)))
 
 # Run one proof in a real folder with the inputs one level below
 # The checker refuses paths through the build link and inputs in its own
@@ -84,14 +79,6 @@ endef
 equiv: EQUIV_RUN = placed
 equiv: EQUIV_INPUT = $(EQUIV_NETLIST)
 equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
-	$(equiv_recipe)
-
-# Synthesized netlist of the patched RTL
-equiv-eco: EQUIV_RUN = eco_synth
-equiv-eco: EQUIV_INPUT = build/eco/synth.v
-equiv-eco: EQUIV_REFERENCE = $(EQUIV_ECO_REFERENCE)
-equiv-eco: EQUIV_STAGES = build/eco/synth_stages
-equiv-eco: $(EQUIV_ECO_REFERENCE) build/eco/synth.v
 	$(equiv_recipe)
 
 # Synthesized netlist alone
