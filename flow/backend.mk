@@ -41,6 +41,10 @@ export GRT_ITERATIONS      = 100
 # Edges over the derated capacity that the stage accepts: none for the
 # design, more only for trial layouts that are not routed in detail
 export GRT_OVERFLOW_MAX    = 0
+# Rounds of spreading the cells within this distance of an edge still over
+# capacity after the route of the repaired netlist, each with a new route
+export GRT_SPREAD_ROUNDS   = 3
+export GRT_SPREAD_UM       = 3
 export GRT_USAGE_LAYERS     = M2 M4 M6
 export GRT_M6_USAGE_MAX     = 85
 export DRT_END_ITERATION    = 64

@@ -55,6 +55,61 @@ if {$incremental_overflow > 0} {
     -congestion_report_file $congestion_file -verbose
 }
 
+# Spread the cells under the edges that stay over capacity and route again
+# Those edges lie on M2 in the middle band between the macro rows, where
+# the crossbar's response multiplexers pack the most pins per area. A
+# site of room beside each cell within GRT_SPREAD_UM of an edge lowers
+# the pin count that its tracks serve.
+proc overflow_boxes {file} {
+  set boxes {}
+  if {![file exists $file]} {
+    return $boxes
+  }
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $stream
+  return $boxes
+}
+proc cells_near {boxes margin} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [$inst isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [ord::dbu_to_microns [$box xMin]]
+    set y1 [ord::dbu_to_microns [$box yMin]]
+    set x2 [ord::dbu_to_microns [$box xMax]]
+    set y2 [ord::dbu_to_microns [$box yMax]]
+    foreach edge $boxes {
+      lassign $edge ex1 ey1 ex2 ey2
+      if {$x2 > $ex1 - $margin && $x1 < $ex2 + $margin && $y2 > $ey1 - $margin && $y1 < $ey2 + $margin} {
+        lappend found [get_cells [$inst getName]]
+        break
+      }
+    }
+  }
+  return $found
+}
+for {set round 1} {$round <= $::env(GRT_SPREAD_ROUNDS)} {incr round} {
+  set boxes [overflow_boxes $congestion_file]
+  if {![llength $boxes]} {
+    break
+  }
+  set spread [cells_near $boxes $::env(GRT_SPREAD_UM)]
+  report_figure global_route_spread "round $round: [llength $boxes] edges, [llength $spread] cells"
+  set_placement_padding -instances $spread -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $spread -left 0 -right 0
+  clear_route_markers $congestion_file
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $congestion_file -verbose
+}
+
 estimate_parasitics -global_routing
 report_corner_figures global_route
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
