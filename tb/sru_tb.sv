@@ -48,6 +48,21 @@ module sru_tb;
   localparam logic [7:0] IR_MBIST_STATUS = 8'h03;
   localparam logic [7:0] IR_BYPASS = 8'hFF;
 
+  // BIST request and status: a chunk can start at the latest on the third clk edge after the
+  // falling tck edge of Update-DR, and the results settle for 1,023 clk cycles beside done
+  localparam int BIST_CLOSE_EDGES = 3;
+  localparam int STATUS_SETTLE_CYCLES = 1023;
+
+  // A capture of MBIST_STATUS reads the status two tck cycles before Capture-DR, through the
+  // two synchronizer stages
+  localparam real STATUS_SAMPLE_LAG_NS = 80.0;
+
+  // Throughput estimate: chunks, and the new IDs that open and close the window near three
+  // quarters full
+  localparam int THROUGHPUT_CHUNKS = 40;
+  localparam int WINDOW_FIRST_NEW = 1434;
+  localparam int WINDOW_LAST_NEW = 1536;
+
   // Chain neighbours before and after this block
   localparam int CHAIN_BEFORE = 7;
   localparam int CHAIN_MODELS = 15;
@@ -81,6 +96,7 @@ module sru_tb;
   logic preset_n;
   logic trst_n;
   real period_ns;
+  bit pclk_stopped;
   real pclk_phase_ns;
   real tck_phase_ns;
 
@@ -233,13 +249,6 @@ module sru_tb;
   int chunks_lost;
   longint ids_accepted;
 
-  int milestone_low;
-  int milestone_high;
-  longint milestone_low_cycle;
-  longint milestone_high_cycle;
-  longint milestone_low_ids;
-  longint milestone_high_ids;
-
   bit node_stalled;
   logic [255:0] node_stall_data;
   logic [31:0] node_stall_keep;
@@ -262,7 +271,6 @@ module sru_tb;
   int cfg_edge_limit;
   bit apb_lock;
   longint perf_ids_expected;
-  longint last_node_status_cycle;
 
   // Macro models with a stuck data bit, by BIST fail flag, and when the bit sticks
   logic [13:0] stuck_flags;
@@ -297,6 +305,32 @@ module sru_tb;
   longint counted_first [$];
   longint counted_last [$];
   int counted_ids [$];
+
+  // Instruction in this block's TAP, and the time of the last Capture-DR
+  bit tap_ir_known;
+  logic [7:0] tap_ir_current;
+  realtime dr_capture_ns;
+
+  // MBIST_STATUS captures: the last one, its sample time, and the changes of done judged
+  // between two captures within the settle window
+  bit status_seen;
+  logic [17:0] status_seen_word;
+  realtime status_sampled_ns;
+  int status_done_changes;
+
+  // Sample time of the last capture of a BIST run that read done 0
+  realtime bist_undone_ns;
+
+  // Input closed by a BIST request: the falling tck edge of Update-DR, and the first clk edge
+  // after the bound at which s_edge_tready was high between chunks
+  realtime request_update_ns;
+  bit closed_watch;
+  realtime closed_from_ns;
+  int closed_edges;
+  int closed_open_edge;
+  realtime closed_open_ns;
+  bit closed_open_accept;
+  bit edge_in_chunk;
 
   // Random PERF_CTRL writes in the random run, from a generator of their own so that the
   // chunks of a seed stay the same
@@ -380,6 +414,7 @@ module sru_tb;
         end
         beat_since_reset = 1'b1;
         ids_accepted += 2 * drive_chunk.present_edges(drive_beat);
+        drive_chunk.beat_cycle.push_back(cycle);
         if (drive_chunk.beat_last[drive_beat]) begin
           drive_chunk.last_beat_cycle = cycle;
           drive_chunk = null;
@@ -446,6 +481,7 @@ module sru_tb;
       chunks_checked++;
       last_checked = chunk;
       last_node_map = node_map;
+      chunk.node_status_cycle = node_map.status_cycle;
       perf_ids_expected += 2 * chunk.expected_edges;
       counted_first.push_back(chunk.first_beat_cycle);
       counted_last.push_back(node_map.status_cycle + 8);
@@ -462,7 +498,6 @@ module sru_tb;
                        chunk.name, chunk.expected_nodes, chunk.expected_edges, csr.kept,
                        node_map.status_cycle - chunk.first_beat_cycle, flags));
       end
-      last_node_status_cycle = node_map.status_cycle;
     end
   endfunction
 
@@ -573,14 +608,6 @@ module sru_tb;
               fail($sformatf("node map pair high word %h", high_word));
             node_current.global_id.push_back(m_node_tdata[64*f +: 32]);
             node_current.local_id.push_back(int'(high_word[10:0]));
-            if (node_current.global_id.size() == milestone_low) begin
-              milestone_low_cycle = cycle;
-              milestone_low_ids = ids_accepted;
-            end
-            if (node_current.global_id.size() == milestone_high) begin
-              milestone_high_cycle = cycle;
-              milestone_high_ids = ids_accepted;
-            end
           end
         end
       end
@@ -682,6 +709,28 @@ module sru_tb;
   always @(dut_tdo) begin
     if (judge_tap && trst_n === 1'b1 && tck === 1'b1)
       fail("tdo changed while tck is high");
+  end
+
+  always @(negedge trst_n) begin
+    tap_ir_known = 1'b1;
+    tap_ir_current = IR_IDCODE;
+  end
+
+  // Keep the first clk edge, past the bound after a BIST request, at which a chunk could start
+  always @(posedge clk) begin : closed_monitor
+    if (closed_watch && $realtime > closed_from_ns + 0.001) begin
+      closed_edges++;
+      if (closed_edges > BIST_CLOSE_EDGES && closed_open_edge == 0 && s_edge_tready === 1'b1 &&
+          !edge_in_chunk) begin
+        closed_open_edge = closed_edges;
+        closed_open_ns = $realtime;
+        closed_open_accept = s_edge_tvalid === 1'b1;
+      end
+    end
+    if (rst_n !== 1'b1)
+      edge_in_chunk = 1'b0;
+    else if (s_edge_tvalid === 1'b1 && s_edge_tready === 1'b1)
+      edge_in_chunk = s_edge_tlast !== 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -1243,6 +1292,8 @@ module sru_tb;
     repeat (5)
       tap_move(1'b1);
     tap_move(1'b0);
+    tap_ir_known = 1'b1;
+    tap_ir_current = IR_IDCODE;
   endtask
 
   task automatic tap_shift(input logic [639:0] data, input int length,
@@ -1259,6 +1310,7 @@ module sru_tb;
 
   task automatic tap_scan_ir(input logic [639:0] data, input int length,
                              output logic [639:0] captured);
+    tap_ir_known = 1'b0;
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
@@ -1271,6 +1323,7 @@ module sru_tb;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
+    dr_capture_ns = $realtime;
     tap_shift(data, length, captured);
   endtask
 
@@ -1289,6 +1342,8 @@ module sru_tb;
     for (int p = 0; p < (chain_on ? CHAIN_MODELS + 1 : 1); p++)
       if (captured[8*p +: 8] !== 8'h01)
         fail($sformatf("IR capture of chain position %0d is %h", p, captured[8*p +: 8]));
+    tap_ir_known = 1'b1;
+    tap_ir_current = code;
   endtask
 
   // Data register of this block, neighbours in BYPASS
@@ -1308,18 +1363,84 @@ module sru_tb;
                      shifted[CHAIN_MODELS-CHAIN_BEFORE-1:0]));
   endtask
 
+  // The instruction is loaded only when the TAP holds another, so that status captures can
+  // follow each other closer than the settle window
   task automatic mbist_request(input bit value);
     logic [63:0] captured;
-    tap_instruction(IR_MBIST_CTRL);
+    if (!tap_ir_known || tap_ir_current !== IR_MBIST_CTRL)
+      tap_instruction(IR_MBIST_CTRL);
     tap_data({63'h0, value}, 1, captured);
   endtask
 
+  // Write the run request and return at the falling tck edge of Update-DR, where it changes.
+  // The TAP then steps to Run-Test/Idle on its own.
+  task automatic mbist_request_now(input bit value);
+    logic ignored;
+    if (!tap_ir_known || tap_ir_current !== IR_MBIST_CTRL)
+      tap_instruction(IR_MBIST_CTRL);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_clock(1'b1, value, ignored);
+    tap_move(1'b1);
+    @(negedge tck);
+    tms <= 1'b0;
+    tdi_drive <= 1'b0;
+    request_update_ns = $realtime;
+  endtask
+
+  function automatic string status_text(logic [17:0] status);
+    return $sformatf("busy %b done %b pass %b aborted %b fail %b", status[0], status[1], status[2],
+                     status[3], status[17:4]);
+  endfunction
+
+  // Two captures whose samples lie within the settle window may differ in pass, aborted and
+  // the fail flags only while both read done 0
+  function automatic void status_order(logic [17:0] status, realtime sampled_ns);
+    if (status_seen && sampled_ns - status_sampled_ns < STATUS_SETTLE_CYCLES * period_ns) begin
+      if (status[1] !== status_seen_word[1])
+        status_done_changes++;
+      if (status[17:2] !== status_seen_word[17:2] &&
+          (status[1] !== 1'b0 || status_seen_word[1] !== 1'b0))
+        fail($sformatf("MBIST_STATUS read %s, then %s %0.0f ns later: the results changed within %0d cycles of done",
+                       status_text(status_seen_word), status_text(status),
+                       sampled_ns - status_sampled_ns, STATUS_SETTLE_CYCLES));
+    end
+    status_seen = 1'b1;
+    status_seen_word = status;
+  endfunction
+
   task automatic mbist_status(output logic [17:0] status);
     logic [63:0] captured;
-    tap_instruction(IR_MBIST_STATUS);
+    if (!tap_ir_known || tap_ir_current !== IR_MBIST_STATUS)
+      tap_instruction(IR_MBIST_STATUS);
     tap_data(64'h0, 18, captured);
     status = captured[17:0];
+    status_order(status, dr_capture_ns - STATUS_SAMPLE_LAG_NS);
+    status_sampled_ns = dr_capture_ns - STATUS_SAMPLE_LAG_NS;
   endtask
+
+  // Watch the input from the request just written
+  function automatic void closed_arm();
+    closed_from_ns = request_update_ns;
+    closed_edges = 0;
+    closed_open_edge = 0;
+    closed_watch = 1'b1;
+  endfunction
+
+  // No chunk may start from the bound until MBIST_STATUS shows done, so the input must have
+  // stayed closed up to the last capture that read done 0
+  function automatic void closed_judge(string what);
+    string seen;
+    closed_watch = 1'b0;
+    seen = "s_edge_tready high between chunks";
+    if (closed_open_accept)
+      seen = "first beat of a chunk accepted";
+    if (closed_open_edge != 0 && closed_open_ns <= bist_undone_ns)
+      fail($sformatf("%s: %s on clk edge %0d after Update-DR set the BIST request (bound %0d), %0.0f ns before a capture that still read done 0",
+                     what, seen, closed_open_edge, BIST_CLOSE_EDGES,
+                     bist_undone_ns - closed_open_ns));
+  endfunction
 
   task automatic read_idcode(input string what);
     logic [63:0] captured;
@@ -1416,10 +1537,87 @@ module sru_tb;
   // ------------------------------------------------------------------
   // Throughput
 
-  task automatic test_throughput();
+  // Chunk of the throughput estimate. ID position 0 and 1,535 others drawn at random carry
+  // new IDs, and every other position repeats an ID seen earlier in the chunk. The window runs
+  // from the beat that carries the 1,434th new ID to the one that carries the 1,536th.
+  function automatic sru_chunk estimate_chunk(string name, output int first_beat,
+                                              output int last_beat);
     sru_chunk chunk;
+    int positions [$];
+    bit is_new [];
+    logic [31:0] ids [];
+    logic [31:0] seen [$];
+    bit taken [logic [31:0]];
+    logic [31:0] id;
+    int pick;
+    int swap;
+    int count;
+    is_new = new[2 * MAX_EDGES];
+    ids = new[2 * MAX_EDGES];
+
+    // Draw the positions of the new IDs
+    for (int p = 1; p < 2 * MAX_EDGES; p++)
+      positions.push_back(p);
+    is_new[0] = 1'b1;
+    for (int k = 0; k < MAX_NODES - 1; k++) begin
+      pick = k + int'(rand_below(positions.size() - k));
+      swap = positions[k];
+      positions[k] = positions[pick];
+      positions[pick] = swap;
+      is_new[positions[k]] = 1'b1;
+    end
+
+    // Fill them in order
+    for (int p = 0; p < 2 * MAX_EDGES; p++) begin
+      if (is_new[p]) begin
+        do
+          id = rand32();
+        while (taken.exists(id));
+        taken[id] = 1'b1;
+        seen.push_back(id);
+        ids[p] = id;
+      end else begin
+        ids[p] = seen[rand_below(seen.size())];
+      end
+    end
+    chunk = new_chunk(name);
+    for (int e = 0; e < MAX_EDGES; e++)
+      chunk.add_edge(ids[2*e], ids[2*e+1]);
+    chunk.close(1'b0);
+
+    // Find the beats of the window, eight IDs a beat
+    first_beat = -1;
+    last_beat = -1;
+    count = 0;
+    for (int p = 0; p < 2 * MAX_EDGES; p++) begin
+      if (is_new[p])
+        count++;
+      if (count == WINDOW_FIRST_NEW && first_beat < 0)
+        first_beat = p / 8;
+      if (count == WINDOW_LAST_NEW && last_beat < 0)
+        last_beat = p / 8;
+    end
+    return chunk;
+  endfunction
+
+  task automatic test_throughput();
+    sru_chunk chunks [$];
+    int first_beats [$];
+    int last_beats [$];
+    sru_chunk chunk;
+    int first_beat;
+    int last_beat;
+    longint span;
+    longint window_ids;
+    longint window_cycles;
+    real rate;
+    real window_sum;
+    real window_low;
+    real window_high;
     real whole;
-    real window;
+    real whole_sum;
+    real whole_low;
+    real whole_high;
     logic [31:0] perf_cycles;
     logic [31:0] perf_ids;
     logic [31:0] perf_stall;
@@ -1427,25 +1625,61 @@ module sru_tb;
     logic [31:0] perf_collision;
     logic [31:0] perf_credit;
     logic [31:0] perf_busy;
-    note("throughput: 2048 edges, 1536 random nodes, loader always ready");
+    note($sformatf("throughput: %0d chunks of 2048 edges over 1536 random nodes, back to back, loader always ready",
+                   THROUGHPUT_CHUNKS));
     clear_perf();
-    chunk = random_chunk("throughput", MAX_EDGES, MAX_NODES);
-    milestone_low = 1434;
-    milestone_high = 1536;
-    run_chunk(chunk, 40000);
-    if (last_checked != chunk)
-      return;
-    whole = real'(2 * MAX_EDGES) / real'(last_node_status_cycle - chunk.first_beat_cycle);
-    $display("FIGURE lookup_ids_per_cycle %0.3f", whole);
-    if (milestone_high_cycle > milestone_low_cycle) begin
-      window = real'(milestone_high_ids - milestone_low_ids) /
-               real'(milestone_high_cycle - milestone_low_cycle);
-      $display("FIGURE lookup_ids_per_cycle_last_nodes %0.3f", window);
-    end else begin
-      fail("throughput: node milestones 1434 and 1536 not seen in order");
+    for (int c = 0; c < THROUGHPUT_CHUNKS; c++) begin
+      chunk = estimate_chunk($sformatf("throughput_%0d", c), first_beat, last_beat);
+      chunks.push_back(chunk);
+      first_beats.push_back(first_beat);
+      last_beats.push_back(last_beat);
+      send_chunk(chunk);
     end
-    if (whole < 1.5)
-      fail($sformatf("throughput %0.3f IDs per cycle, below 1.5", whole));
+    wait_checked(THROUGHPUT_CHUNKS * 8000, "throughput");
+
+    // Measure the rate in the window and over the whole lookup of each chunk
+    window_ids = 0;
+    window_cycles = 0;
+    window_sum = 0.0;
+    whole_sum = 0.0;
+    window_low = 8.0;
+    window_high = 0.0;
+    whole_low = 8.0;
+    whole_high = 0.0;
+    foreach (chunks[c]) begin
+      chunk = chunks[c];
+      if (chunk.node_status_cycle == 0 || chunk.beat_cycle.size() != chunk.beat_data.size() ||
+          first_beats[c] < 0 || last_beats[c] <= first_beats[c]) begin
+        fail($sformatf("throughput: chunk %s incomplete, or its window not found", chunk.name));
+        return;
+      end
+      span = chunk.beat_cycle[last_beats[c]] - chunk.beat_cycle[first_beats[c]];
+      rate = real'(8 * (last_beats[c] - first_beats[c])) / real'(span);
+      window_ids += 8 * (last_beats[c] - first_beats[c]);
+      window_cycles += span;
+      window_sum += rate;
+      if (rate < window_low)
+        window_low = rate;
+      if (rate > window_high)
+        window_high = rate;
+      whole = real'(2 * MAX_EDGES) / real'(chunk.node_status_cycle - chunk.first_beat_cycle);
+      whole_sum += whole;
+      if (whole < whole_low)
+        whole_low = whole;
+      if (whole > whole_high)
+        whole_high = whole;
+    end
+    $display("FIGURE lookup_ids_per_cycle %0.3f", window_sum / THROUGHPUT_CHUNKS);
+    $display("FIGURE lookup_ids_per_cycle_chunk %0.3f", whole_sum / THROUGHPUT_CHUNKS);
+    note($sformatf("throughput: window near three quarters full over %0d chunks: mean of the chunks %0.3f, pooled %0.3f (%0d IDs in %0d cycles), lowest chunk %0.3f, highest %0.3f",
+                   THROUGHPUT_CHUNKS, window_sum / THROUGHPUT_CHUNKS,
+                   real'(window_ids) / real'(window_cycles), window_ids, window_cycles,
+                   window_low, window_high));
+    note($sformatf("throughput: whole lookup of a chunk: mean %0.3f, lowest %0.3f, highest %0.3f",
+                   whole_sum / THROUGHPUT_CHUNKS, whole_low, whole_high));
+    if (whole_sum / THROUGHPUT_CHUNKS < 1.5)
+      fail($sformatf("throughput %0.3f IDs per cycle over whole chunks, below 1.5",
+                     whole_sum / THROUGHPUT_CHUNKS));
 
     // Report the counters by cause
     wait_pclk(40);
@@ -1459,8 +1693,8 @@ module sru_tb;
     note($sformatf("counters: lookup cycles %0d, IDs %0d, stall %0d, lost arbitration %0d, collision %0d, no credit %0d, bank busy %0d",
                    perf_cycles, perf_ids, perf_stall, perf_arb, perf_collision, perf_credit,
                    perf_busy));
-    if (perf_ids != 2 * MAX_EDGES)
-      fail($sformatf("PERF_IDS %0d, expected %0d", perf_ids, 2 * MAX_EDGES));
+    if (perf_ids != THROUGHPUT_CHUNKS * 2 * MAX_EDGES)
+      fail($sformatf("PERF_IDS %0d, expected %0d", perf_ids, THROUGHPUT_CHUNKS * 2 * MAX_EDGES));
   endtask
 
   // ------------------------------------------------------------------
@@ -1707,25 +1941,36 @@ module sru_tb;
   // ------------------------------------------------------------------
   // Memory BIST
 
+  // Poll back to back, so that the status order is judged at both ends of the run
   task automatic run_bist_to_end(input int timeout_us, output logic [17:0] status,
                                  output longint last_busy_cycle);
     realtime started;
     longint poll_cycle;
     bit apb_busy_seen;
+    bit apb_busy_judged;
     logic [31:0] data;
     started = $realtime;
     last_busy_cycle = cycle;
     apb_busy_seen = 1'b0;
+    apb_busy_judged = 1'b0;
+    bist_undone_ns = $realtime;
     forever begin
       poll_cycle = cycle;
       mbist_status(status);
+      if (status[1] !== 1'b1)
+        bist_undone_ns = status_sampled_ns;
       if (status[0] === 1'b1) begin
         last_busy_cycle = poll_cycle;
+
+        // Judge the APB read by the capture after it, since the run may end in between
+        if (apb_busy_seen && !apb_busy_judged) begin
+          apb_busy_judged = 1'b1;
+          if (data[3] !== 1'b1)
+            fail($sformatf("STATUS.BIST_BUSY low while the TAP reports busy (STATUS %h)", data));
+        end
         if (!apb_busy_seen) begin
           apb_read(ADDR_STATUS, data);
           apb_busy_seen = 1'b1;
-          if (data[3] !== 1'b1)
-            fail($sformatf("STATUS.BIST_BUSY low while the TAP reports busy (STATUS %h)", data));
         end
       end
       if (status[1] === 1'b1 && status[0] === 1'b0)
@@ -1734,7 +1979,6 @@ module sru_tb;
         fail($sformatf("BIST not done after %0d us (status %b)", timeout_us, status));
         break;
       end
-      #(2000);
     end
   endtask
 
@@ -1773,6 +2017,103 @@ module sru_tb;
                      what, $countones(failing), failing));
   endtask
 
+  // Poll MBIST_STATUS back to back across a core reset and judge each capture by its sample
+  // time. From the reset on, busy and done read 0. The results keep their values until 1,023
+  // cycles after rst_n rises and are then cleared, and with the request held aborted is set
+  // and done follows a window later.
+  task automatic bist_status_through_reset(input logic [17:0] prior, input bit held,
+                                           input string what);
+    logic [17:0] status;
+    logic [17:0] last;
+    realtime fall_ns;
+    realtime rise_ns;
+    realtime sampled;
+    realtime settle_ns;
+    realtime done_ns;
+    int changes_before;
+    bit aborted_first;
+    bit done_seen;
+    bit reported;
+    settle_ns = STATUS_SETTLE_CYCLES * period_ns;
+    changes_before = status_done_changes;
+    fall_ns = 0.0;
+    rise_ns = 0.0;
+    done_ns = 0.0;
+    aborted_first = 1'b0;
+    done_seen = 1'b0;
+    reported = 1'b0;
+    mbist_status(status);
+    if (status !== prior)
+      fail($sformatf("%s: BIST status %s before rst_n, expected %s", what, status_text(status),
+                     status_text(prior)));
+    fork
+      begin
+        #(1500.0);
+        @(posedge clk);
+        #(0.3 * period_ns);
+        fall_ns = $realtime;
+        rst_n = 1'b0;
+        #(4.0 * period_ns);
+        rise_ns = $realtime;
+        rst_n = 1'b1;
+      end
+      begin
+        forever begin
+          mbist_status(status);
+          sampled = status_sampled_ns;
+          last = status;
+          if (fall_ns > 0.0 && sampled > fall_ns + 2.0 * period_ns && !reported) begin
+            if (status[0] !== 1'b0 || (status[1] !== 1'b0 && !held))
+              reported = 1'b1;
+            if (rise_ns == 0.0 || sampled < rise_ns + settle_ns - 8.0 * period_ns) begin
+              if (status[1] !== 1'b0 || status[17:2] !== prior[17:2])
+                reported = 1'b1;
+            end else if (sampled > rise_ns + settle_ns + 8.0 * period_ns) begin
+              if (status[2] !== 1'b0 || status[17:4] !== '0 || (status[3] !== 1'b0 && !held))
+                reported = 1'b1;
+            end
+            if (reported)
+              fail($sformatf("%s: BIST status %s sampled %0.0f ns after rst_n fell",
+                             what, status_text(status), sampled - fall_ns));
+          end
+          if (held && status[3] === 1'b1 && status[1] === 1'b0 && !done_seen)
+            aborted_first = 1'b1;
+          if (held && status[1] === 1'b1 && rise_ns > 0.0 && !done_seen) begin
+            done_seen = 1'b1;
+            done_ns = sampled;
+          end
+          if (rise_ns > 0.0 && sampled > rise_ns + 2.0 * settle_ns + 500.0 * period_ns &&
+              (done_seen || !held))
+            break;
+          if (rise_ns > 0.0 && sampled > rise_ns + 20000.0 * period_ns) begin
+            fail($sformatf("%s: BIST status %s %0.0f ns after rst_n rose", what,
+                           status_text(status), sampled - rise_ns));
+            break;
+          end
+        end
+      end
+    join
+
+    // Require two captures within the window on either side of the change of done
+    if (status_done_changes == changes_before)
+      fail($sformatf("%s: no two captures within %0d cycles of each other straddled the change of done",
+                     what, STATUS_SETTLE_CYCLES));
+    if (held) begin
+      if (!aborted_first)
+        fail($sformatf("%s: no capture read aborted before done rose after rst_n", what));
+      if (done_seen && done_ns < rise_ns + 2.0 * settle_ns)
+        fail($sformatf("%s: done read 1 %0.0f ns after rst_n rose, before the clear and the settle window",
+                       what, done_ns - rise_ns));
+      if (last !== 18'b1010)
+        fail($sformatf("%s: final BIST status %s, expected done and aborted alone", what,
+                       status_text(last)));
+    end else if (last !== 18'h0) begin
+      fail($sformatf("%s: final BIST status %s, expected all clear", what, status_text(last)));
+    end
+    if (!reported)
+      note($sformatf("%s: BIST status in order across rst_n, final %s", what, status_text(last)));
+  endtask
+
   task automatic test_mbist();
     logic [17:0] status;
     logic [63:0] captured;
@@ -1806,6 +2147,20 @@ module sru_tb;
     check_bist(status, failing, "mbist after the request fell");
     chunk = random_chunk("after_bist_request_low", 200, 250);
     run_chunk(chunk, 20000);
+
+    // Reset the core after the finished run; done falls at once and the results a window later
+    note("mbist: rst_n after a finished run");
+    bist_status_through_reset({failing, 1'b0, failing == '0, 1'b1, 1'b0}, 1'b0,
+                              "rst_n after a finished run");
+    wait_core_ready(READY_MAX_CYCLES + 100, "rst_n after a finished run");
+
+    // Reset the core in a run with the request held; aborted comes first, then done
+    note("mbist: rst_n in a run, request held");
+    mbist_request(1'b1);
+    #(5000);
+    bist_status_through_reset(18'b1, 1'b1, "rst_n in a run");
+    mbist_request(1'b0);
+    wait_clean("after rst_n in a run");
 
     // Run again once the stuck bits are on; only the macros that have one may fail
     if (stuck_flags != '0 && failing == '0) begin
@@ -2583,6 +2938,106 @@ module sru_tb;
                "PERF_IDS after unfreezing");
   endtask
 
+  // Both resets while pclk stands still, as at power-up when pclk starts after clk. The
+  // reload after rst_n has raised the request of a transfer of NODE_LIMIT 7, EDGE_LIMIT 9 and
+  // the given FREEZE, and preset_n cancels it before a pclk edge can clear the APB side. The
+  // times count from a clk edge: both resets low at 0.1 ns, rst_n released at 4.8 ns, first
+  // pclk edge at 10 ns. The core must wait for the configuration sent after preset_n rises.
+  task automatic powerup_unsent_config(input bit stale_freeze, input bit long_apb_reset);
+    sru_chunk chunk;
+    logic [31:0] ids [$];
+    bit homes [logic [10:0]];
+    logic [31:0] id;
+    logic [31:0] busy;
+    realtime origin;
+    realtime sent_ns;
+    realtime ready_ns;
+    string name;
+    string length;
+    name = $sformatf("powerup_short_preset_freeze_%0d", stale_freeze);
+    length = "4 pclk cycles";
+    if (long_apb_reset) begin
+      name = $sformatf("powerup_long_preset_freeze_%0d", stale_freeze);
+      length = "2 us";
+    end
+    note($sformatf("resets: power-up with an unsent transfer of limits 7 and 9 and FREEZE %0d, preset_n low for %s",
+                   stale_freeze, length));
+    set_limits(7, 9);
+    perf_ctrl(stale_freeze ? PERF_FREEZE : 32'h0, name);
+
+    // Let the reload after rst_n start a transfer that the core cannot take
+    @(posedge pclk);
+    #(2.0);
+    rst_n = 1'b0;
+    wait_pclk(8);
+    pclk_stopped = 1'b1;
+    @(negedge pclk);
+
+    // Build a chunk of 24 IDs on distinct home slots, each one read and one insert
+    config_defaults();
+    while (ids.size() < 24) begin
+      id = rand32();
+      if (!homes.exists(hash_home(id))) begin
+        homes[hash_home(id)] = 1'b1;
+        ids.push_back(id);
+      end
+    end
+    chunk = new_chunk(name);
+    for (int e = 0; e < 12; e++)
+      chunk.add_edge(ids[2*e], ids[2*e+1]);
+    chunk.close(1'b0);
+
+    // Apply the power-up sequence
+    @(posedge clk);
+    origin = $realtime;
+    #(0.1);
+    preset_n = 1'b0;
+    #(4.7);
+    rst_n = 1'b1;
+    #(5.2);
+    pclk_stopped = 1'b0;
+    if (!long_apb_reset) begin
+      #(45.0 - ($realtime - origin));
+      preset_n = 1'b1;
+      wait_pclk(2);
+      sent_ns = $realtime;
+    end
+    #(400.0 - ($realtime - origin));
+    @(negedge clk);
+    send_chunk(chunk);
+    if (long_apb_reset) begin
+      #(2000.0 - ($realtime - origin));
+      preset_n = 1'b1;
+      wait_pclk(2);
+      sent_ns = $realtime;
+    end
+    wait_checked(30000, name);
+    if (last_checked != chunk)
+      fail($sformatf("%s: the chunk was never checked", name));
+
+    // Check that s_edge_tready rose only after the APB side had left its reset and sent the values
+    if (ready_tracking) begin
+      fail($sformatf("%s: s_edge_tready never rose", name));
+    end else begin
+      ready_ns = core_reset_rise_ns + last_ready_delay * period_ns;
+      note($sformatf("%s: s_edge_tready rose %0.1f ns after the resets, the APB side could send from %0.1f ns",
+                     name, ready_ns - origin, sent_ns - origin));
+      if (ready_ns < sent_ns + 2.0 * period_ns)
+        fail($sformatf("%s: s_edge_tready rose %0.1f ns after the resets, before the configuration sent after preset_n rose could reach the core (%0.1f ns)",
+                       name, ready_ns - origin, sent_ns + 2.0 * period_ns - origin));
+    end
+
+    // Check that the reset sweep was counted, with FREEZE at its reset value
+    wait_pclk(60);
+    apb_read(ADDR_PERF_BANK_BUSY, busy);
+    if (busy != 2 * SWEEP_BANK_CYCLES + 48)
+      fail($sformatf("%s: PERF_BANK_BUSY %0d, expected %0d: %0d for the reset sweep, 48 for the chunk's 24 reads and 24 inserts, and %0d for its sweep",
+                     name, busy, 2 * SWEEP_BANK_CYCLES + 48, SWEEP_BANK_CYCLES, SWEEP_BANK_CYCLES));
+    apb_expect(ADDR_ERROR, 32'h0, 32'h3, {name, ": ERROR"});
+    apb_expect(ADDR_NODE_LIMIT, 32'd1536, 32'hFFFFFFFF, {name, ": NODE_LIMIT"});
+    apb_expect(ADDR_EDGE_LIMIT, 32'd2048, 32'hFFFFFFFF, {name, ": EDGE_LIMIT"});
+  endtask
+
   task automatic test_resets();
     sru_chunk chunk;
     sru_chunk reuse;
@@ -2767,6 +3222,12 @@ module sru_tb;
     wait_pclk(40);
     chunk = random_chunk("after_scan_mode_reset", 500, 950);
     run_chunk(chunk, 30000);
+
+    // Power-up with a transfer that the APB side's reset cancels
+    powerup_unsent_config(1'b1, 1'b1);
+    powerup_unsent_config(1'b0, 1'b1);
+    powerup_unsent_config(1'b1, 1'b0);
+    powerup_unsent_config(1'b0, 1'b0);
 
     // Counter freeze across each reset alone
     set_limits(MAX_NODES, MAX_EDGES);
@@ -3198,13 +3659,29 @@ module sru_tb;
   // ------------------------------------------------------------------
   // BIST against traffic
 
+  // Wait until STATUS reads the core idle with clean tables
+  task automatic wait_clean(input string what);
+    logic [31:0] data;
+    wait_checked(30000, what);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      wait_pclk(20);
+      apb_read(ADDR_STATUS, data);
+      if (data[2:0] == 3'b001)
+        return;
+    end
+    fail($sformatf("%s: STATUS %h, the core is not idle with clean tables", what, data));
+  endtask
+
   task automatic test_bist_abort();
     sru_chunk chunk;
     sru_chunk behind;
+    sru_chunk offered;
     logic [31:0] ids [$];
     logic [17:0] status;
     longint last_busy;
+    longint request_cycle;
     realtime started;
+    int delays [5];
     // Run as a child process, which Verilator compiles apart from the main block
     fork begin
     note("bist_abort: BIST requested while a chunk is in lookup");
@@ -3213,16 +3690,74 @@ module sru_tb;
     send_chunk(chunk);
     wait_pairs(500, 20000, "lookup_at_bist");
     started = $realtime;
-    mbist_request(1'b1);
+    mbist_request_now(1'b1);
+    closed_arm();
+    request_cycle = cycle;
     send_chunk(behind);
     run_bist_to_end(400, status, last_busy);
+    closed_judge("BIST behind a chunk");
     check_bist(status, expected_failures(started, $realtime, "BIST behind a chunk"),
                "BIST behind a chunk");
     wait_checked(40000, "behind_bist");
+    if (chunk.first_beat_cycle == 0 || chunk.first_beat_cycle > request_cycle)
+      fail($sformatf("chunk lookup_at_bist started at cycle %0d, not before the request (cycle %0d)",
+                     chunk.first_beat_cycle, request_cycle));
+    if (chunk.last_beat_cycle <= request_cycle)
+      fail("chunk lookup_at_bist ended before the request, so it did not test a chunk in flight");
     if (behind.first_beat_cycle != 0 && behind.first_beat_cycle < last_busy)
       fail($sformatf("chunk behind_bist started at cycle %0d while BIST was busy (cycle %0d)",
                      behind.first_beat_cycle, last_busy));
     mbist_request(1'b0);
+
+    // Offer a chunk at several delays after Update-DR. It may start up to the bound, and
+    // otherwise only once MBIST_STATUS shows done.
+    delays = '{0, 2, 100, 500, 1000};
+    foreach (delays[i]) begin
+      note($sformatf("bist_abort: chunk offered %0d clk edges after Update-DR sets the BIST request",
+                     delays[i]));
+      wait_clean("before the request");
+      offered = random_chunk($sformatf("offered_%0d_after_request", delays[i]), 300, 400);
+      started = $realtime;
+      mbist_request_now(1'b1);
+      closed_arm();
+      request_cycle = cycle;
+      repeat (delays[i])
+        @(posedge clk);
+      @(negedge clk);
+      send_chunk(offered);
+      run_bist_to_end(400, status, last_busy);
+      closed_judge(offered.name);
+      check_bist(status, expected_failures(started, $realtime, offered.name), offered.name);
+      wait_checked(20000, offered.name);
+      if (offered.first_beat_cycle != 0)
+        note($sformatf("chunk %s started %0d clk edges after the request", offered.name,
+                       offered.first_beat_cycle - request_cycle));
+      mbist_request(1'b0);
+    end
+
+    // Clear the request in the first settle window, and keep the input closed until done
+    note("bist_abort: BIST request cleared in the first settle window, a chunk offered");
+    wait_clean("before the early abort");
+    offered = random_chunk("offered_at_early_abort", 300, 400);
+    started = $realtime;
+    mbist_request_now(1'b1);
+    closed_arm();
+    request_cycle = cycle;
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    send_chunk(offered);
+    mbist_request_now(1'b0);
+    note($sformatf("BIST request cleared %0.0f ns after it was set", request_update_ns - started));
+    run_bist_to_end(400, status, last_busy);
+    closed_judge(offered.name);
+    if (status[3:0] !== 4'b1010 || status[17:4] !== '0)
+      fail($sformatf("after the request fell in the first settle window: BIST status %s",
+                     status_text(status)));
+    wait_checked(20000, offered.name);
+    if (offered.first_beat_cycle != 0)
+      note($sformatf("chunk %s started %0d clk edges after the request", offered.name,
+                     offered.first_beat_cycle - request_cycle));
 
     note("bist_abort: BIST aborted by trst_n, then a chunk reusing the IDs");
     fresh_ids(700, ids);
@@ -3449,12 +3984,6 @@ module sru_tb;
     chunks_checked = 0;
     chunks_lost = 0;
     ids_accepted = 0;
-    milestone_low = -1;
-    milestone_high = -1;
-    milestone_low_cycle = 0;
-    milestone_high_cycle = 0;
-    milestone_low_ids = 0;
-    milestone_high_ids = 0;
     node_stalled = 1'b0;
     csr_stalled = 1'b0;
     reset_edges = 0;
@@ -3464,7 +3993,6 @@ module sru_tb;
     ready_wait_cycles = 0;
     last_ready_delay = 0;
     first_beat_after_reset_cycle = 0;
-    last_node_status_cycle = 0;
     apb_lock = 1'b0;
     perf_ids_expected = 0;
     config_defaults();
@@ -3487,6 +4015,23 @@ module sru_tb;
     random_ctrl_on = 1'b0;
     random_ctrl_done = 1'b0;
     random_ctrl_state = 64'h1;
+    pclk_stopped = 1'b0;
+    tap_ir_known = 1'b0;
+    tap_ir_current = IR_IDCODE;
+    dr_capture_ns = 0.0;
+    status_seen = 1'b0;
+    status_seen_word = '0;
+    status_sampled_ns = 0.0;
+    status_done_changes = 0;
+    bist_undone_ns = 0.0;
+    request_update_ns = 0.0;
+    closed_watch = 1'b0;
+    closed_from_ns = 0.0;
+    closed_edges = 0;
+    closed_open_edge = 0;
+    closed_open_ns = 0.0;
+    closed_open_accept = 1'b0;
+    edge_in_chunk = 1'b0;
 
     // Read the plusargs
     if (!$value$plusargs("test=%s", test_name))
@@ -3515,9 +4060,18 @@ module sru_tb;
     // Start the clocks
     fork
       forever #(period_ns / 2.0) clk = ~clk;
+      // pclk stops low while pclk_stopped is set, and rises again when it is cleared
       begin
         #(pclk_phase_ns);
-        forever #(5.0) pclk = ~pclk;
+        forever begin
+          #(5.0);
+          if (pclk || !pclk_stopped) begin
+            pclk = ~pclk;
+          end else begin
+            wait (!pclk_stopped);
+            pclk = 1'b1;
+          end
+        end
       end
       begin
         #(tck_phase_ns);

@@ -273,6 +273,8 @@ package sru_tb_pkg;
 
     longint first_beat_cycle;
     longint last_beat_cycle;
+    longint beat_cycle [$];
+    longint node_status_cycle;
 
     function new(string chunk_name, int node_limit_value, int edge_limit_value);
       name = chunk_name;
@@ -289,6 +291,7 @@ package sru_tb_pkg;
       distinct_ids = 0;
       first_beat_cycle = 0;
       last_beat_cycle = 0;
+      node_status_cycle = 0;
     endfunction
 
     // Add one beat with explicit present edges
