@@ -88,10 +88,11 @@ export ECO_HOLD_PORT_EXTRA = 10
 # more than the clock report on the layout of aaa1cee.
 export ECO_PORT_CLOCK_BAND = 42
 # Threshold recovery: cells with setup slack over the floor and a guard
-# go one threshold up, the largest guard first. The floor leaves 10 ps over
+# go one threshold up, the largest guard first. The floor leaves 16 ps over
 # the sign-off aim of 20 ps at SS for the difference between this timing
-# and the sign-off run's.
-export VT_SETUP_FLOOR      = 30
+# and the sign-off run's: on the layout of 79fe7df the sign-off run read the
+# crossbar path from lane 0 to bank 1's address 15.6 ps slower (18.3 ps).
+export VT_SETUP_FLOOR      = 36
 export VT_GUARDS           = 60 30 10
 export VT_STEPS            = _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R
 export VT_HELD_CELLS       = ICG* TIE* $(PHYSICAL_CELL_PATTERNS)
