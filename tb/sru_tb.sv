@@ -3038,6 +3038,83 @@ module sru_tb;
     apb_expect(ADDR_EDGE_LIMIT, 32'd2048, 32'hFFFFFFFF, {name, ": EDGE_LIMIT"});
   endtask
 
+  // Change the BIST request just after rst_n rises. A run cut by the reset reports aborted even
+  // when its request falls straight after, and a request set after the reset starts a new run
+  // with no aborted report.
+  task automatic bist_request_after_rst_n(input bit held);
+    sru_chunk chunk;
+    logic [17:0] prior;
+    logic [17:0] status;
+    realtime rise_ns;
+    realtime settle_ns;
+    realtime sampled;
+    string what;
+    what = held ? "request held through rst_n and cleared after"
+                : "request low through rst_n and set after";
+    settle_ns = STATUS_SETTLE_CYCLES * period_ns;
+    note($sformatf("resets: BIST %s", what));
+    wait_clean(what);
+
+    // Start a run, or leave the request low
+    if (held) begin
+      mbist_request(1'b1);
+      #(2000);
+    end
+    mbist_status(prior);
+    if (prior[0] !== held || (held && prior[1] !== 1'b0))
+      fail($sformatf("%s: status %s before rst_n", what, status_text(prior)));
+
+    // Change the request right after a reset of the shortest length
+    tap_instruction(IR_MBIST_CTRL);
+    pulse_core_reset(0.3);
+    rise_ns = $realtime;
+    mbist_request_now(!held);
+    note($sformatf("%s: request changed %0.0f ns after rst_n rose", what, request_update_ns - rise_ns));
+
+    // Poll to done, judging each capture by its sample time
+    forever begin
+      mbist_status(status);
+      sampled = status_sampled_ns;
+      if (sampled < rise_ns + settle_ns - 16.0 * period_ns) begin
+        if (status[1:0] !== 2'b00 || status[17:2] !== prior[17:2])
+          fail($sformatf("%s: status %s sampled %0.0f ns after rst_n rose, expected busy and done 0 and the results of before",
+                         what, status_text(status), sampled - rise_ns));
+      end else if (sampled > rise_ns + settle_ns + 16.0 * period_ns) begin
+        if (status[3] !== held || (held && (status[2] !== 1'b0 || status[17:4] !== '0)))
+          fail($sformatf("%s: status %s sampled %0.0f ns after rst_n rose, expected aborted %b",
+                         what, status_text(status), sampled - rise_ns, held));
+      end
+      if (status[1:0] === 2'b10)
+        break;
+      if (held && status[0] !== 1'b0)
+        fail($sformatf("%s: status %s, busy after the reset", what, status_text(status)));
+      if (sampled > rise_ns + (held ? 3.0 * settle_ns : 40000.0)) begin
+        fail($sformatf("%s: status %s %0.0f ns after rst_n rose, still not done", what,
+                       status_text(status), sampled - rise_ns));
+        break;
+      end
+    end
+
+    // Check the final status
+    if (held) begin
+      if (status !== 18'b1010)
+        fail($sformatf("%s: final status %s, expected done and aborted alone", what,
+                       status_text(status)));
+      else
+        note($sformatf("%s: done and aborted %0.0f ns after rst_n rose", what, sampled - rise_ns));
+    end else begin
+      check_bist(status, expected_failures(request_update_ns, $realtime, what), what);
+      mbist_request(1'b0);
+    end
+    if (sampled < rise_ns + 2.0 * settle_ns)
+      fail($sformatf("%s: done sampled %0.0f ns after rst_n rose, before two settle windows",
+                     what, sampled - rise_ns));
+
+    // Run a chunk after it
+    chunk = random_chunk(held ? "after_reset_abort" : "after_run_from_reset", 300, 400);
+    run_chunk(chunk, 30000);
+  endtask
+
   task automatic test_resets();
     sru_chunk chunk;
     sru_chunk reuse;
@@ -3234,6 +3311,10 @@ module sru_tb;
     frozen_rst_n();
     frozen_preset_n();
     frozen_trst_n();
+
+    // BIST request changed just after rst_n
+    bist_request_after_rst_n(1'b1);
+    bist_request_after_rst_n(1'b0);
     end join
   endtask
 
@@ -3672,6 +3753,115 @@ module sru_tb;
     fail($sformatf("%s: STATUS %h, the core is not idle with clean tables", what, data));
   endtask
 
+  // Clear the request in the march, then set it again once the tables are swept, while the
+  // aborted run still settles. Chunk control is idle and grants at once, so the new run has to
+  // follow the aborted one with the input closed until it reports done.
+  task automatic bist_request_while_settling();
+    sru_chunk offered;
+    logic [17:0] status;
+    logic [31:0] data;
+    logic [13:0] failing;
+    longint last_busy;
+    longint poll_cycle;
+    realtime cleared_ns;
+    realtime started;
+    realtime settle_ns;
+    bit swept;
+    bit old_result_seen;
+    int aborted_reports;
+    settle_ns = STATUS_SETTLE_CYCLES * period_ns;
+
+    note("bist_abort: request cleared in the march and set again while the aborted run settles");
+    wait_clean("before the abort in the march");
+    mbist_request(1'b1);
+    #(3000);
+    mbist_status(status);
+    if (status !== 18'b01)
+      fail($sformatf("BIST status %s 3 us after the request, expected busy alone",
+                     status_text(status)));
+    mbist_request_now(1'b0);
+    cleared_ns = request_update_ns;
+
+    // Wait for clean tables while BIST is still busy
+    swept = 1'b0;
+    data = '0;
+    while (!swept && $realtime - cleared_ns < settle_ns) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[3] !== 1'b1)
+        break;
+      swept = data[0] === 1'b1;
+    end
+    if (!swept) begin
+      fail($sformatf("no STATUS read showed clean tables with BIST busy within %0.0f ns of the abort (STATUS %h)",
+                     settle_ns, data));
+      return;
+    end
+
+    // Set the request again before the aborted run can report done
+    offered = random_chunk("offered_at_request_in_settle", 300, 400);
+    mbist_request_now(1'b1);
+    started = request_update_ns;
+    closed_arm();
+    note($sformatf("BIST request set again %0.0f ns after it was cleared", started - cleared_ns));
+    if (started - cleared_ns > settle_ns - 2.0 * BIST_CLOSE_EDGES * period_ns)
+      fail($sformatf("request set again %0.0f ns after the abort, too late to meet the settle window",
+                     started - cleared_ns));
+    @(negedge clk);
+    send_chunk(offered);
+
+    // Poll to the new run's done. The aborted run's done can last a single cycle, so a second
+    // capture that reads it shows that no new run started.
+    old_result_seen = 1'b0;
+    aborted_reports = 0;
+    last_busy = cycle;
+    bist_undone_ns = $realtime;
+    forever begin
+      poll_cycle = cycle;
+      mbist_status(status);
+      if (status[1] !== 1'b1)
+        bist_undone_ns = status_sampled_ns;
+      if (status[0] === 1'b1)
+        last_busy = poll_cycle;
+      if (status_sampled_ns < cleared_ns + 2.0 * settle_ns - 16.0 * period_ns) begin
+        old_result_seen = 1'b1;
+        if (status[3] !== 1'b1 || status[2] !== 1'b0)
+          fail($sformatf("request set in the settle window: status %s sampled %0.0f ns after the abort, expected aborted",
+                         status_text(status), status_sampled_ns - cleared_ns));
+      end
+      if (status[1:0] === 2'b10 && status[3] === 1'b1) begin
+        aborted_reports++;
+        if (aborted_reports > 1) begin
+          fail($sformatf("request set in the settle window: status %s %0.0f ns after the request, no new run started",
+                         status_text(status), $realtime - started));
+          break;
+        end
+      end else if (status[1:0] === 2'b10) begin
+        break;
+      end else if (status[1:0] !== 2'b01) begin
+        fail($sformatf("request set in the settle window: status %s %0.0f ns after the request",
+                       status_text(status), $realtime - started));
+        break;
+      end
+      if ($realtime - started > 40000.0) begin
+        fail($sformatf("request set in the settle window: status %s 40 us after the request",
+                       status_text(status)));
+        break;
+      end
+    end
+    if (!old_result_seen)
+      fail("request set in the settle window: no capture fell before the aborted results could clear");
+
+    // Check the new run and the chunk behind it
+    closed_judge(offered.name);
+    failing = expected_failures(started, $realtime, "request set in the settle window");
+    check_bist(status, failing, "new run after the request set in the settle window");
+    wait_checked(20000, offered.name);
+    if (offered.first_beat_cycle != 0 && offered.first_beat_cycle < last_busy)
+      fail($sformatf("chunk %s started at cycle %0d while BIST was busy (cycle %0d)", offered.name,
+                     offered.first_beat_cycle, last_busy));
+    mbist_request(1'b0);
+  endtask
+
   task automatic test_bist_abort();
     sru_chunk chunk;
     sru_chunk behind;
@@ -3793,6 +3983,8 @@ module sru_tb;
                      status[1], status[3]));
     chunk = build_chunk("reuse_after_second_abort", 400, ids);
     run_chunk(chunk, 30000);
+
+    bist_request_while_settling();
     end join
   endtask
 
