@@ -47,9 +47,9 @@ report_figure eco_allocator_slack_ps [format %.1f [expr {[get_property \
 # Port budgets count from the mean arrival at the registers, and a port
 # register must lie within 5% of the period of it at every corner. Where
 # port registers lie further than the band from the mean at SS, the clock
-# gate ahead of early ones goes one threshold up and the buffer that clocks
-# late ones one threshold down. Clock cells keep their footprint, so no wire
-# moves.
+# gate ahead of early ones, or the buffer that clocks an early one behind no
+# gate, goes one threshold up and the buffer that clocks late ones one
+# threshold down. Clock cells keep their footprint, so no wire moves.
 proc slow_arrival {pin} {
   return [clock_arrival $pin slow $::env(CTS_CORE_CLOCK)]
 }
@@ -105,6 +105,7 @@ set band $::env(ECO_PORT_CLOCK_BAND)
 set down_steps [lreverse $::env(VT_STEPS)]
 for {set round 0} {$round < 4} {incr round} {
   set late {}
+  set early {}
   set all {}
   dict for {name pin} $clock_pins {
     lappend all [slow_arrival $pin]
@@ -121,28 +122,52 @@ for {set round 0} {$round < 4} {incr round} {
     set furthest [expr {max($furthest, abs($offset))}]
     if {$offset < -$band} {
       set cell [clock_driver $pin]
+      set gated 0
       for {set depth 0} {$depth < 16 && $cell ne ""} {incr depth} {
         if {[string match $::env(CTS_CLOCK_GATE_PATTERN) [get_property $cell ref_name]]} {
           dict set gates [get_full_name $cell] $cell
+          set gated 1
           break
         }
         set cell [clock_driver [get_pins -of_objects $cell -filter "direction==input"]]
+      }
+      if {!$gated} {
+        dict set early [get_full_name $pin] $pin
       }
     } elseif {$offset > $band} {
       dict set late [get_full_name $pin] $pin
     }
   }
   report_figure eco_port_clock "round $round: mean [format %.1f $average] ps, furthest port register [format %.1f $furthest] ps"
-  if {$round == 3 || (![dict size $gates] && ![dict size $late])} {
+  if {$round == 3 || (![dict size $gates] && ![dict size $late] && ![dict size $early])} {
     break
   }
   dict for {name cell} $gates {
     swap_threshold $cell $::env(VT_STEPS)
   }
 
+  # Slow down the buffer that clocks an early register behind no gate, or
+  # the one ahead of it once that buffer is RVT
+  set swapped {}
+  dict for {name pin} $early {
+    set cell [clock_driver $pin]
+    for {set depth 0} {$depth < 4 && $cell ne ""} {incr depth} {
+      if {![string match $::env(CTS_BUFFER_PATTERN) [get_property $cell ref_name]]} {
+        break
+      }
+      if {[dict exists $swapped [get_full_name $cell]]} {
+        break
+      }
+      if {[swap_threshold $cell $::env(VT_STEPS)]} {
+        dict set swapped [get_full_name $cell] 1
+        break
+      }
+      set cell [clock_driver [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+  }
+
   # Speed up the buffer that clocks a late register, or the one ahead of
   # it once that buffer is SLVT
-  set swapped {}
   dict for {name pin} $late {
     set cell [clock_driver $pin]
     for {set depth 0} {$depth < 4 && $cell ne ""} {incr depth} {
