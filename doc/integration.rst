@@ -8,38 +8,77 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.2, commit 58c764a, which is signed off. Its figures come from
-the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release
-commit with an empty build folder: the flow from the RTL to the routed database of release
-1.1, the functional ECO of release 1.2 on that database, the whole sign-off run with the
-release bars (SIGNOFF PASS), the project's own checks (``make checks clock-report``) and
-``make views check-views``, recorded in ``release-1.2`` under ``runs/``.
+This guide describes release 1.3. Its figures come from the whole sign-off run of record
+``mended-rtl`` at the inputs of commit 3680e31, ``make signoff SIGNOFF_FLAGS=--record``: the
+flow from the RTL to the GDS, the sign-off command, the project's own checks
+(``make checks clock-report``) and the hand-off views with their read-back. The sign-off
+command passed (SIGNOFF PASS, 29 checks passed), and so did the project's checks, but the
+read-back of the views failed in one mode and corner (section Hand-off views), so release 1.3
+is not signed off.
 
-What changed in release 1.2
+What changed in release 1.3
 ---------------------------
 
-Release 1.2 adds a freeze of the seven ``PERF`` counters, so that software can read a
-consistent set while traffic runs. It is a functional ECO on the routed database of release
-1.1: the outline, pins, macros, grid, clock tree and every cell of release 1.1 keep their
-places, 110 cells were added and 50 that drove nothing were removed (record
-``functional-eco``). For software:
+Release 1.3 mends three faults of release 1.2 that tests at the ports found. Each needed a
+change to the RTL, so the block was laid out again by the flow from the RTL, with a new
+placement, clock tree and routing, instead of being patched. There is no functional ECO in
+release 1.3. The counter freeze of release 1.2, which was a patch on the routed database, is
+now part of the RTL. The records ``release-1.2-defects`` and ``mended-rtl`` under ``runs/``
+give the causes, the tests and the layout runs.
 
-- ``PERF_CTRL`` (0x03C) is now read and write. Bit 1, ``FREEZE``, holds the counters while it
-  is 1. Bit 0, ``CLEAR``, keeps its meaning and reads 0.
+.. list-table:: What you see at the ports and registers
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Case
+     - Release 1.2
+     - Release 1.3
+   * - BIST run requested by Update-DR
+     - Chunks offered up to about 1,025 ``clk`` cycles after Update-DR were still accepted, and
+       the run waited for them.
+     - A chunk can start at the latest on the third rising edge of ``clk`` after the falling
+       ``tck`` edge of Update-DR (the fourth when the request's synchronizer misses the change).
+       The input then stays closed until done is set, and reopens at done.
+   * - Power-up, with ``rst_n`` released before the first ``pclk`` edge
+     - The core could take a configuration that the APB side never sent (limits, ``ENABLE`` and
+       ``FREEZE`` from transfer registers without reset).
+     - The core takes no configuration while it sees ``preset_n`` low. After a power-up it waits
+       for the values that the APB side sends after ``preset_n`` rises, and ``s_edge_tready``
+       stays low until they have arrived.
+   * - MBIST_STATUS across ``rst_n``
+     - The reset cleared done and pass on one edge, and with the request held done and aborted
+       rose on one edge, so a capture could read done 1 with pass 0 and no fail flag.
+     - Pass, aborted and the fail flags change only 1,023 ``clk`` cycles clear of a change of
+       done, also across ``rst_n``. The reset clears busy and done at once and the results 1,023
+       cycles after it ends.
+
+A new run requested before the previous one has set done starts as soon as done is set, so
+done is then 1 for a single ``clk`` cycle, which a capture can miss. Section Memory BIST gives
+the sequence that avoids this.
+
+Software sees the registers of release 1.2, and the counter freeze works as before:
+
+- ``PERF_CTRL`` (0x03C) is read and write. Bit 1, ``FREEZE``, holds the counters while it is 1.
+  Bit 0, ``CLEAR``, clears them and reads 0.
 - ``STATUS`` bit 5, ``PERF_FROZEN``, is 1 once every ``PERF`` value that a read can return was
   taken with the counters stopped.
-- ``ID`` reads 0x53520002 (0x53520001 in releases 1.0 and 1.1).
+- ``ID`` reads 0x53520002, as in release 1.2 (0x53520001 in releases 1.0 and 1.1).
 
-To read a consistent set, write ``PERF_CTRL`` = 0x2, poll ``STATUS`` until bit 5 is 1 (at most 32
-``pclk`` cycles), read the seven counters, and write ``PERF_CTRL`` = 0x0. Write 0x3 to clear and
-freeze in one write. Do not assert ``rst_n`` alone while software reads frozen counters. The
-interface document (section Counter freeze) gives the rules in full, with what each reset does
-to the freeze.
+``ID`` and IDCODE (0x15352001) did not change, so software cannot tell release 1.3 from release
+1.2 by either of them.
 
-Nothing changed at the pins: ports, pin shapes and places, clocks, memories and the test
-access are those of release 1.1, and so is every port budget. The hand-off views were written
-again from the patched layout. Their timing at the ports differs from release 1.1's only as the
-release record shows.
+To read a consistent set of counters, write ``PERF_CTRL`` = 0x2, poll ``STATUS`` until bit 5 is
+1 (at most 32 ``pclk`` cycles), read the seven counters, and write ``PERF_CTRL`` = 0x0. Write
+0x3 to clear and freeze in one write. Do not assert ``rst_n`` alone while software reads frozen
+counters. The interface document (section Counter freeze) gives the rules in full, with what
+each reset does to the freeze.
+
+The outline, the macros, the power grid and the bump map are placed by the same scripts as in
+release 1.2, and the ports, the clocks and every port budget are those of release 1.2. The pins
+keep their edges, layers and regions, but the pin placer ran again on the new netlist and
+moved some of them along their edge (section Pins and port budgets). Every standard cell, the
+clock tree, the routing and the hand-off views are new, so use only the views of release 1.3
+with this release.
 
 Placement
 ---------
@@ -60,7 +99,9 @@ Pins and port budgets
 ---------------------
 
 Every pin lies on the block's edge. The spans give the pin centres along the edge, from the
-west edge for the north and south pins and from the south edge for the west pins.
+west edge for the north and south pins and from the south edge for the west pins, as placed in
+the release 1.3 layout. They differ from the spans given for release 1.2 by up to 11.2 um, so
+take the pin places from the abstract of this release.
 
 .. list-table::
    :header-rows: 1
@@ -76,21 +117,21 @@ west edge for the north and south pins and from the south edge for the west pins
    * - ``s_edge_*``
      - north
      - M5, ``s_edge_tready`` on M7
-     - 89.3 to 415.7
+     - 89.3 to 422.1
      - ``clk``
      - 400 ps
      - 400 ps
    * - ``m_node_*``
      - south
      - M5 and M7
-     - 161.6 to 232.2
+     - 166.1 to 221.0
      - ``clk``
      - 500 ps
      - 500 ps
    * - ``m_csr_*``
      - south
      - M5 and M7
-     - 253.6 to 326.3
+     - 253.6 to 325.5
      - ``clk``
      - 500 ps
      - 500 ps
@@ -104,21 +145,21 @@ west edge for the north and south pins and from the south edge for the west pins
    * - ``tms``, ``tdi``, ``tdo``
      - west
      - M6
-     - 4.2 to 7.7
+     - 5.1 to 6.8
      - ``tck``
      - 16 ns
      - 16 ns
    * - ``scan_in``, ``scan_out``
      - west
      - M6
-     - 2.1 to 14.4
+     - 2.1 to 14.1
      - ``clk``, chain 7 ``pclk``
      - 30% of the period
      - 30% of the period
    * - ``clk``, ``pclk``, ``tck``, ``rst_n``, ``preset_n``, ``trst_n``, ``scan_en``, ``scan_mode``
      - west
      - M6
-     - 5.4 to 68.5
+     - 5.0 to 60.9
      -
      -
      -
@@ -144,7 +185,7 @@ The three clocks are asynchronous to each other, and every crossing between them
 the block. Each enters on the west edge. ``clk`` then runs on an unloaded spine to the centre
 of the strip and a balanced tree to the eight slices.
 
-.. list-table:: Clock arrival at the block's registers (``make views`` in the release run)
+.. list-table:: Clock arrival at the block's registers (``make views`` in the whole sign-off run)
    :header-rows: 1
    :widths: 10 14 14 16 14 16
 
@@ -156,33 +197,38 @@ of the strip and a balanced tree to the eight slices.
      - Budget reference at FF
    * - ``clk``
      - 1 ns, 10 ns in shift
-     - 505.6 ps
-     - 469.1 to 542.1 ps
-     - 310.3 ps
-     - 289.3 to 331.3 ps
+     - 509.1 ps
+     - 473.1 to 545.2 ps
+     - 309.3 ps
+     - 288.4 to 330.1 ps
    * - ``pclk``
      - 10 ns
-     - 148.7 ps
-     - 137.3 to 160.1 ps
-     - 85.4 ps
-     - 79.7 to 91.2 ps
+     - 126.4 ps
+     - 116.1 to 136.6 ps
+     - 74.8 ps
+     - 69.4 to 80.3 ps
    * - ``tck``
      - 40 ns
-     - 138.7 ps
-     - 128.4 to 149.1 ps
-     - 83.4 ps
-     - 77.7 to 89.1 ps
+     - 164.2 ps
+     - 152.3 to 176.1 ps
+     - 99.7 ps
+     - 93.0 to 106.5 ps
 
 The mean is taken over every register that the clock reaches, without the SRAMs and clock
 gates, in the functional mode. The port budgets count from the register nearest that mean,
-whose early and late arrival (with the 5% derate) are the reference columns. The ``clk``
-registers lie between 448 and 572 ps at SS and between 274 and 354 ps at FF, the eight slice
-taps within 14.9 ps of each other, and the registers on port paths within 39.8 ps of the mean
-(``make clock-report`` in the release run, with the router's own extraction). The tree is
-built of LVT buffers to a leaf slew of 48 ps at SS; the clock-pin slew is at most 32.0 ps at
-TT against the 60 ps allowed. Sign-off uses
-30 ps of setup and 8 ps of hold uncertainty on every clock, with 5% on-chip variation and 10%
-on the SRAMs' own delays.
+whose early and late arrival (with the 5% derate) are the reference columns. The arrivals
+differ from release 1.2's because the clock tree is new.
+
+The ``clk`` registers lie between 448.3 and 574.9 ps at SS and between 270.6 and 345.6 ps at
+FF, the eight slice taps within 12.0 ps of each other at SS, and the 622 registers on port
+paths within 41.2 ps of the mean at SS and 25.4 ps at FF (``make clock-report``, with the
+router's own extraction). Sign-off reads the furthest port register 40.4 ps from the mean at
+SS, against its limit of 50 ps. Within one slice the registers spread over up to 105.0 ps at
+SS (slice 1), an offset between the trees of the slice's tap and clock gates. Within one tree
+the skew is at most 18.7 ps at SS and 11.5 ps at FF, under the 20 ps that the tree builder aims
+at. The tree is built of LVT buffers to a leaf slew of 48 ps at SS, and the clock-pin slew is
+at most 34.7 ps at TT against the 60 ps allowed. Sign-off uses 30 ps of setup and 8 ps of hold
+uncertainty on every clock, with 5% on-chip variation and 10% on the SRAMs' own delays.
 
 Input hold
 ~~~~~~~~~~
@@ -194,7 +240,7 @@ Clocks. A negative figure is the time by which the input may change before that 
 ``make input-hold`` prints the table from the views in ``build/final``, and ``VIEW_DIR`` names
 another folder of views.
 
-.. list-table:: Hold beyond the mean clock arrival, from the hold arcs of the release 1.2 models
+.. list-table:: Hold beyond the mean clock arrival, from the hold arcs of the release 1.3 models
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -204,68 +250,79 @@ another folder of views.
      - FF (ps)
    * - ``s_edge_tdata``
      - ``clk``
-     - -66.2
-     - -43.3
+     - -114.0
+     - -59.5
    * - ``s_edge_tkeep``
      - ``clk``
-     - -123.7
-     - -61.1
+     - -108.4
+     - -59.3
    * - ``s_edge_tvalid``
      - ``clk``
-     - -119.2
-     - -69.1
+     - -181.2
+     - -95.9
    * - ``s_edge_tlast``
      - ``clk``
-     - -250.3
-     - -116.0
+     - -193.2
+     - -99.6
    * - ``m_node_tready``
      - ``clk``
-     - -135.0
-     - -73.0
+     - -156.1
+     - -74.7
    * - ``m_csr_tready``
      - ``clk``
-     - -136.4
-     - -66.7
+     - -157.3
+     - -72.4
    * - ``apb_paddr``
      - ``pclk``
-     - -133.8
-     - -64.6
+     - -129.8
+     - -63.9
    * - ``apb_pwdata``
      - ``pclk``
-     - -93.6
-     - -45.7
+     - -78.3
+     - -39.5
    * - ``apb_psel``
      - ``pclk``
-     - -103.2
-     - -46.4
+     - -99.6
+     - -47.0
    * - ``apb_penable``
      - ``pclk``
-     - -190.6
-     - -93.0
+     - -238.9
+     - -110.4
    * - ``apb_pwrite``
      - ``pclk``
-     - -172.4
-     - -80.6
+     - -150.9
+     - -71.7
    * - ``tms``
      - ``tck``
-     - -204.1
-     - -96.6
+     - -255.0
+     - -112.9
    * - ``tdi``
      - ``tck``
-     - -203.1
-     - -91.9
+     - -188.9
+     - -83.2
 
 The arcs are nominal. They hold neither the 5% on-chip variation nor the 8 ps hold
-uncertainty of sign-off, and they were written with sharp edges on every pin. The final
-netlist was timed with its parasitics under the functional constraints without the port
-drivers, as in the session that writes the models (on the layout of release 1.1, whose input
-paths on ``clk`` the ECO of release 1.2 left as they were; the arcs above are the same in both).
-At the worst input, ``s_edge_tdata[97]`` into lane 3, variation and uncertainty make the hold
-39.5 ps later than its arc at SS and 27.0 ps later at FF. The means under Clocks were measured with a BUFx2 driving the clock pin,
-and with a sharp edge on ``clk`` the registers are clocked 13.9 ps earlier at SS and 6.5 ps
-earlier at FF. With all of this taken in, every input that is held until the mean arrival
-meets hold by at least 12.8 ps at SS and 9.7 ps at FF. Keep to that rule, because the arcs
-alone leave out the block's own variation.
+uncertainty of sign-off, and they were written with sharp edges on every pin. Two timings of
+the final netlist with its parasitics take the variation and the uncertainty in, and in both
+the minimum input delay of 0 counts from the early arrival of the reference register. That
+arrival lies before the mean, by 36.0 ps at SS and 20.9 ps at FF on ``clk``, 10.3 and 5.4 ps
+on ``pclk``, and 11.9 and 6.7 ps on ``tck``.
+
+- Sign-off, with a BUFx2 driving every input, reads its worst hold slack on a path from an
+  input at +58.9 ps at SS (``s_edge_tkeep[8]``) and +17.3 ps at FF (``s_edge_tdata[25]`` into
+  lane 0).
+- The session that writes the models, without the port drivers, reads its worst hold slack at
+  +16.4 ps at SS and +8.1 ps at FF. Both are on paths between registers, so every input path
+  has at least that much.
+
+Held until the mean arrival, an input therefore meets hold in the session without drivers by
+at least 26.7 ps at SS and 13.5 ps at FF (on ``pclk``, whose reference lies closest to its
+mean). That session also clocks the registers from a sharp edge, which reaches them earlier
+than the BUFx2 of the means does. Release 1.2 measured that offset on ``clk`` at 13.9 ps at SS
+and 6.5 ps at FF and took it off its margins. With an offset that large taken off, the margins
+above are 12.8 ps at SS and 7.0 ps at FF. The offset was not measured again for release 1.3,
+because the session that measured it was not kept as a script. Hold every input until the
+mean arrival, because the arcs alone leave out the block's own variation.
 
 The resets, ``scan_en`` and ``scan_mode`` have no arc, nor have the inputs that nothing reads
 (``apb_paddr[1:0]``, 20 bits of ``apb_pwdata`` and 28 bits of ``s_edge_tkeep``). The models also
@@ -286,15 +343,18 @@ Each reset acts on its own clock domain alone. All three assert asynchronously.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Resets the core, the BIST sequencer and the core side of both crossings. A chunk in
-       progress is lost and its streams stop at the next edge, and a BIST run is aborted. After
-       it rises the core clears its tables (256 cycles) and reloads the configuration, and
-       ``s_edge_tready`` rises at most 300 ``clk`` cycles plus 8 ``pclk`` cycles later, with
-       ``pclk`` running.
+       progress is lost and its streams stop at the next edge, and a BIST run is aborted.
+       MBIST_STATUS reads busy and done 0 from the reset on and keeps its results until 1,023
+       ``clk`` cycles after the reset ends. After it rises the core clears its tables (256
+       cycles) and reloads the configuration, and ``s_edge_tready`` rises at most 300 ``clk``
+       cycles plus 8 ``pclk`` cycles later, with ``pclk`` running.
    * - ``preset_n``
      - 4 ``pclk`` cycles
      - Returns the APB registers to their reset values and sends them to the core when it
-       rises. A chunk in progress keeps the values it started with. ``apb_pready`` is low while
-       it is low and for two ``pclk`` edges after it rises.
+       rises. The core takes no configuration while it sees ``preset_n`` low, so after both
+       resets ``s_edge_tready`` rises only once these values have arrived. A chunk in progress
+       keeps the values it started with. ``apb_pready`` is low while it is low and for two
+       ``pclk`` edges after it rises.
    * - ``trst_n``
      - the cell's pulse width
      - Resets the TAP to Test-Logic-Reset, which selects IDCODE, and clears the BIST run
@@ -350,30 +410,42 @@ BIST runs March C- on all 14 SRAMs at the core clock, so ``clk`` and ``rst_n`` m
 and released. Run it through the TAP as follows.
 
 1. Load MBIST_CTRL into this copy's instruction register and BYPASS into the others, and shift
-   a 1 into the request. Any chunk that has started finishes first, and no new one starts.
+   a 1 into the request. Any chunk that has started finishes first. A new chunk can still start
+   up to the third rising edge of ``clk`` after the falling ``tck`` edge of Update-DR (the
+   fourth when the request's synchronizer misses the change), and none starts after that until
+   the run has set done.
 2. Wait for the run. The march takes 20,480 ``clk`` cycles (10 operations on each of 2,048
-   addresses), and with the settle windows on both sides (1,023 cycles each) and the sweep that
-   clears the tables afterwards a run on an idle core takes about 22,900 cycles, 23 us at
-   1 GHz. The RTL testbench passed a run in 29.0 us from the request, polling every 2 us
-   (release run).
+   addresses), and the settle windows of 1,023 cycles on both sides of it add to that. In the
+   RTL testbench a chunk held at the input of an idle core started 22,588 ``clk`` cycles
+   (22.6 us) after Update-DR, as the run set done. Captures of MBIST_STATUS back to back, 920 ns
+   apart, read pass 23.5 us after the request.
 3. Load MBIST_STATUS and capture its 18 bits until done is 1 and busy is 0. Pass is 1 when no
    fail flag is set. Flag 4+i is hash bank i (0 to 7), flag 12 the staging memory, flag 13 the
    CSR memory and flags 14 to 17 the degree banks 0 to 3.
 4. Shift a 0 into MBIST_CTRL. A new run needs the request cleared and set again.
 
+Pass, aborted and the fail flags change only after done has been 0 for 1,023 ``clk`` cycles,
+and done rises at least 1,023 cycles after they last changed, so each capture reads one
+consistent status while ``tck`` runs at 1 MHz or faster. This also holds across ``rst_n``.
+
 Clearing the request during a run aborts it, and ``trst_n`` or ``rst_n`` does the same. The
-block then clears its memories and reports done with aborted set. The status also shows in the
-APB ``STATUS`` register (BIST_BUSY). The final netlist passes BIST in the gate-level runs of
-the release run.
+block then clears its memories and reports done with aborted set. After ``rst_n`` the results
+clear 1,023 cycles after the reset ends, and with the request held through the reset, aborted
+is then set and done follows 1,023 cycles later. If you set the request again before the
+previous run has set done, the new run starts as soon as done is set, and done is then 1 for a
+single ``clk`` cycle, which your captures can miss. After an abort, capture MBIST_STATUS until it
+reads done before you request the next run. The status also shows in the APB ``STATUS``
+register (BIST_BUSY). The final netlist passes BIST in the gate-level runs of the whole
+sign-off run.
 
 Scan
 ----
 
-The block has eight chains, stitched by location, which hold 17,887 of its 17,987 flops. The
-ten flops that release 1.2 added are on the chains, each ahead of the nearest scan flop of its
-clock: four on chain 2 and six on chain 7.
+The block has eight chains, stitched by location, which hold 17,889 of its 17,990 flops.
+Chain 6 has an odd number of inversions, so it shifts out the complement of the bits shifted
+in. The other chains do not invert.
 
-.. list-table:: Chains of release 1.2 (``make check-scan``)
+.. list-table:: Chains of release 1.3 (``make check-scan`` in the whole sign-off run)
    :header-rows: 1
    :widths: 16 26 14 14
 
@@ -381,14 +453,10 @@ clock: four on chain 2 and six on chain 7.
      - Ports
      - Clock
      - Flops
-   * - 0, 1, 3, 4, 5
+   * - 0 to 5
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 2,501 each
-   * - 2
-     - ``scan_in[2]`` to ``scan_out[2]``
-     - ``clk``
-     - 2,505
+     - 2,502 each
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
@@ -401,16 +469,16 @@ clock: four on chain 2 and six on chain 7.
 Set ``scan_mode`` to 1 for the whole test. The reset synchronizers then pass ``rst_n`` and
 ``preset_n`` straight to their domains, so your tester controls the resets directly. Set
 ``scan_en`` to 1 to shift, with ``clk`` and ``pclk`` at up to 100 MHz, and to 0 for the capture
-cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 17,887 flops
+cycle. Shift is closed at 10 ns in the ``shift`` mode. ``scan_en`` reaches its 17,889 flops
 through a buffer tree of three levels. In normal operation both pins must stay at 0, since the
 functional constraints hold them there.
 
-The other 100 flops are plain ``DFFHQNx1`` and ``DFFASRHQNx1`` cells, which the scan stage
+The other 101 flops are plain ``DFFHQNx1`` and ``DFFASRHQNx1`` cells, which the scan stage
 leaves off the chains (its figure ``unscanned_flops``). Flops on ``tck`` stay with the TAP. A
 synchronizer's first stage samples a signal of another clock domain, whose value at capture the
 test cannot predict. The kit has no scan flop with an asynchronous set or reset.
 
-.. list-table:: Flops off the chains (final netlists of releases 1.0 to 1.2)
+.. list-table:: Flops off the chains (final netlist of release 1.3)
    :header-rows: 1
    :widths: 22 30 8 40
 
@@ -428,23 +496,24 @@ test cannot predict. The kit has no scan flop with an asynchronous set or reset.
      - 36
      - On ``tck``
    * - Synchronizer first stages on ``clk`` and ``pclk``
-     - The five synchronizers of ``u_config_link`` and ``u_mbist.u_request_sync``
-     - 6
+     - The six synchronizers of ``u_config_link`` and ``u_mbist.u_request_sync``
+     - 7
      - First stage of a synchronizer
    * - Reset synchronizers
      - ``u_reset_core`` and ``u_reset_apb``, both stages
      - 4
      - Set asynchronously by ``rst_n`` or ``preset_n``
 
-The 58 flops of the TAP and the reset synchronizers are the ``DFFASRHQNx1`` cells, and the 42
-synchronizer flops are the ``DFFHQNx1`` cells. The scan test therefore does not reach the
-following:
+The 58 flops of the TAP and the reset synchronizers are the ``DFFASRHQNx1`` cells, and the 43
+synchronizer flops are the ``DFFHQNx1`` cells. Release 1.3 adds one of them, the first stage of
+``u_config_link.u_apb_reset_sync``, which brings the APB side's reset to the core. The scan
+test therefore does not reach the following:
 
 - The TAP's state machine, its instruction and data registers, the run request and the
   ``tdo`` flop, with the logic that only feeds them.
 - The BIST status path from the status flops on ``clk`` through both synchronizer stages to
   the TAP's data register.
-- The first stages of the six synchronizers on ``clk`` and ``pclk``, the logic in front of
+- The first stages of the seven synchronizers on ``clk`` and ``pclk``, the logic in front of
   them, and their connection to the second stages, which are on the chains.
 - The reset synchronizers' flops and the path through them, because ``scan_mode`` passes
   ``rst_n`` and ``preset_n`` around them. Their release after two clock edges is not tested.
@@ -466,51 +535,51 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power on the power-virus window at TT (release run of release 1.1, estimates)
+.. list-table:: Power on the power-virus window at TT (whole sign-off run, estimates)
    :header-rows: 1
    :widths: 56 22 22
 
    * - Part
      - One copy
      - Sixteen copies
-   * - Standard cells (clock network 7.5 mW, registers 9.0 mW, combinational 7.4 mW)
-     - 23.9 mW
-     - 0.38 W
+   * - Standard cells (clock network 7.9 mW, registers 9.0 mW, combinational 7.4 mW)
+     - 24.2 mW
+     - 0.39 W
    * - SRAMs at their stated full-rate figures
      - 56.0 mW
      - 0.90 W
    * - Power of the block (the two lines above)
-     - 79.9 mW
+     - 80.2 mW
      - 1.28 W
    * - SRAM Liberty views (22.9 mW in the hash banks, 22.1 mW in the degree banks, 5.6 mW in
        the staging and CSR memories)
      - 50.6 mW
      - 0.81 W
    * - Sign-off figure (all of the above)
-     - 130.5 mW
+     - 130.9 mW
      - 2.09 W
 
 The SRAM models carry no power that the block can rely on, so the power of a copy is that of
 its standard cells and the stated figures of its 14 SRAMs (4 mW for each hash bank, 6 mW for the
-staging and the CSR memory each, 3 mW for each degree bank), 79.9 mW. Budget your supply for
+staging and the CSR memory each, 3 mW for each degree bank), 80.2 mW. Budget your supply for
 that figure. Sign-off's power analysis also counts the internal and leakage power that the
 kit's Liberty views of the SRAMs hold, and adds the stated figures on top, so its figure of
-130.5 mW counts the SRAMs twice. The IR analysis below runs at the sign-off figure, which makes
-its drop conservative by the Liberty part of 50.6 mW. The drop at 79.9 mW was not analysed.
-Release 1.0 drew 27.1 mW in its standard cells, 83.1 mW a copy under the same rule and 133.7
-mW at the sign-off figure; ``runs/power-breakdown-1.0.txt`` and ``runs/power-breakdown-1.1.txt``
-give the parts by kind of cell.
+130.9 mW counts the SRAMs twice. The IR analysis below runs at the sign-off figure, which makes
+its drop conservative by the Liberty part of 50.6 mW. The drop at 80.2 mW was not analysed.
+Release 1.2 drew 23.9 mW in its standard cells and 79.9 mW a copy, and release 1.0 drew
+27.1 mW and 83.1 mW. The files ``power-breakdown-1.0.txt`` to ``power-breakdown-1.3.txt`` under
+``runs/`` give the parts of each release by kind of cell.
 
-.. list-table:: Static drop at the sign-off figure (release run)
+.. list-table:: Static drop at the sign-off figure (whole sign-off run)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - Static drop on VDD and VSS at 130.5 mW
-     - 1.77% and 1.96% of 0.7 V, estimate
+   * - Static drop on VDD and VSS at 130.9 mW
+     - 1.78% and 1.97% of 0.7 V (12.4 and 13.8 mV, at degree banks 3 and 0), estimate
    * - Static drop on VDD and VSS at 1.25 times that power
-     - 2.22% and 2.45%, scaled from the line above, estimate
+     - 2.22% and 2.46%, scaled from the line above, estimate
 
 The drop was brought under the limit at its cause, the supply of the degree banks in the
 middle of the memory row: wider M8 and M9 meshes carry the current from the bumps, and M7
@@ -519,7 +588,8 @@ grid of commit 0caabf6, 3.18% on VDD and 3.15% on VSS at 1x, records ``power-vir
 ``ir-hot-spot``) and in release 1.0 (the whole run of commit aaa1cee, record
 ``placement-repair``), under the same power-virus window. All four maps share one scale from 0
 to 24 mV with the 2.4% limit of 16.8 mV marked, draw the rail's bumps as white squares and mark
-the worst point with a magenta cross. They are estimates, as every IR figure here.
+the worst point with a magenta cross. They are estimates, as every IR figure here. The maps were
+not drawn again for release 1.3, whose grid and bumps are those of release 1.2.
 
 .. image:: figures/ir_vdd_before.png
    :width: 100%
@@ -533,11 +603,11 @@ the worst point with a magenta cross. They are estimates, as every IR figure her
 .. image:: figures/ir_vss_after.png
    :width: 100%
 
-SLVT cells make up 2.2% of the final cells, against at most 25%, which keeps the leakage of
-sixteen copies down (``make check-vt-layout`` in the release run): the ECO takes every cell
-with setup slack to spare to a higher threshold. The standard cells of a copy leak 0.050 mW,
-0.8 mW for sixteen (release 1.0: 0.264 mW). The sign-off figure holds 1.855 mW of leakage,
-1.805 mW of it in the SRAM Liberty views.
+SLVT cells make up 2.4% of the final cells, against at most 25%, which keeps the leakage of
+sixteen copies down (``make check-vt-layout`` in the whole sign-off run). The flow's last
+stage moves every cell with setup slack to spare to a higher threshold. The standard cells of a
+copy leak 0.054 mW, 0.9 mW for sixteen (0.264 mW in release 1.0). The sign-off figure holds
+1.859 mW of leakage, 1.805 mW of it in the SRAM Liberty views.
 
 Keep-outs and routing layers
 ----------------------------
@@ -600,9 +670,9 @@ under the original constraints. ``make check-views-fault`` repeats the read-back
 copy, whose fast functional constraints are the slow corner's and whose abstract lacks
 ``scan_out[7]``, and passes only when both faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (release run of release 1.2)
+.. list-table:: Read-back against sign-off, worst slack in ps (whole sign-off run)
    :header-rows: 1
-   :widths: 12 12 19 19 19 19
+   :widths: 10 10 14 14 14 14 24
 
    * - Mode
      - Corner
@@ -610,59 +680,83 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - Setup, sign-off
      - Hold, views
      - Hold, sign-off
+     - Read-back
    * - func
      - SS
-     - +36.6
-     - +36.6
-     - +29.6
-     - +29.6
+     - +24.4
+     - +24.4
+     - +16.4
+     - +16.4
+     - pass
    * - func
      - FF
-     - +253.2
-     - +253.2
-     - +8.8
-     - +8.8
+     - +251.5
+     - +251.5
+     - +8.1
+     - +8.1
+     - pass
    * - shift
      - SS
-     - +62.1
-     - +62.1
-     - +30.3
-     - +29.6
+     - +49.2
+     - +49.2
+     - +32.8
+     - +16.4
+     - fail, hold 16.5 ps apart
    * - shift
      - FF
-     - +408.5
-     - +408.5
+     - +381.9
+     - +381.9
+     - +10.4
+     - +8.1
+     - pass
+   * - mbist
+     - SS
+     - +40.6
+     - +40.6
+     - +16.4
+     - +16.4
+     - pass
+   * - mbist
+     - FF
+     - +249.1
+     - +251.5
      - +9.5
-     - +8.8
-   * - mbist
-     - SS
-     - +36.6
-     - +36.6
-     - +30.3
-     - +29.6
-   * - mbist
-     - FF
-     - +253.4
-     - +253.2
-     - +8.7
-     - +8.8
+     - +9.5
+     - pass
+
+The read-back of release 1.3 failed. Its checks of the abstract, the models, the GDS and every
+constraints file passed, and every mode and corner but one matched sign-off within 10 ps. The
+``shift`` constraints at the slow corner read a worst hold slack of +32.8 ps, on a path between
+two registers of ``u_backend.u_reassembly``, where sign-off reads +16.4 ps on a path into the
+scan input of a register of ``u_backend.u_degree``. The make run stopped there, so
+``make check-views-fault`` did not run on these views. The miss is listed in
+``signoff/pending``. Until the cause is found, take the hold slack of scan shift at SS from
+sign-off (+16.4 ps), not from ``sru_shift_slow.sdc``. The functional constraints, from which
+the timing models were written, matched sign-off exactly.
 
 What was not checked
 --------------------
 
+- Release 1.3 has had no release run. Its figures come from the whole sign-off run with the
+  record option, which compares no figure with a record, in the project's own build folder.
+- The read-back of the hand-off views failed on hold in ``shift`` at SS, and
+  ``make check-views-fault`` did not run (section Hand-off views).
 - The SRAMs have typical timing views only, derated by 10% at both corners, and their power is
   the stated full-rate figure, so every power and IR figure is an estimate. The GDS holds no
   layout of them.
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.
-- The DRC deck of the kit ran on a sample of the windows of the die in each whole run.
-- The functional ECO of release 1.2 was judged by the whole sign-off run and the project's
-  checks on the patched layout. No bench run aims a ``CLEAR`` at the cycle in which a
-  counter's low half wraps; a property proof on the counters (``make check-perf-clear``)
-  covers that cycle instead.
-- The timing models were written without the port drivers: that session reads hold slack of
-  -9.8 ps at SS and -4.7 ps at FF against the constraints' minimum input delay (-8.9 and
-  -4.7 ps in release 1.1). Section Input hold gives what each input needs.
+- The DRC deck of the kit ran on 94 of the die's 470 windows in the whole run.
+- No bench run aims a ``CLEAR`` at the cycle in which a counter's low half wraps. A property
+  proof on the counters (``make check-perf-clear``) covers that cycle instead.
+- The tests of the three mends run in zero-delay simulation, which cannot split the status bits
+  of MBIST_STATUS, and in their runs every ``tck`` edge falls on a rising edge of ``clk``. A
+  settle window that is too short and edges that do not line up are therefore not fully tested
+  (record ``release-1.2-defects``).
+- The timing models were written without the port drivers. That session reads no negative
+  hold slack (+16.4 ps at SS and +8.1 ps at FF, between registers), where release 1.2's read
+  -9.8 and -4.7 ps on inputs. The sharp-edge offset of the clock pins was not measured again
+  (section Input hold).
 - Two of the 30 mutants drawn over all modules and three of the 20 in control logic survive the
-  testbench (release run), within the bars of 85% and 70%.
+  testbench (whole sign-off run), within the bars of 85% and 70%.

@@ -485,7 +485,9 @@ during a run aborts it. The core then clears the macros and sets done and aborte
 start again once done is set. The status holds until the next run, and a new run needs the
 request to be cleared and set again. Pass, aborted and the fail flags change only after done has
 been 0 for 1,023 ``clk`` cycles, and done rises at least 1,023 cycles after they last changed, so
-each capture reads one consistent status while ``tck`` runs at 1 MHz or faster.
+each capture reads one consistent status while ``tck`` runs at 1 MHz or faster. A new run requested
+before the previous one has set done starts as soon as it does, so done is then 1 for a single
+``clk`` cycle, which a capture can miss.
 
 Resets
 ------

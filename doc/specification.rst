@@ -275,6 +275,14 @@ synthesis nearest the planned 50,000 cells (49,349 cells at commit 7036f6f). Sho
 the worst chunks still dip below 1.5 near three quarters full, since a window of about 100 new
 IDs is short.
 
+The testbench's ``throughput`` run measures the same window on the RTL, over 40 chunks of the
+model's kind with the loader always ready, and averages the chunks' rates as the model does.
+In the whole sign-off run of record ``mended-rtl`` it read 1.559 IDs a cycle against the
+model's 1.62 (pooled over the chunks 1.526, single chunks from 1.10 to 2.00), and 1.866 over
+whole chunks. Other draws of 40 chunks (``+seed=2`` to ``+seed=4`` on the testbench of commit
+07f2aa4) read 1.610, 1.508 and 1.564, so the margin over 1.5 lies within the spread of such a
+draw.
+
 Pending inserts
 ~~~~~~~~~~~~~~~
 

@@ -290,3 +290,53 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 63,768
      - 11,318
+   * - ``mended-rtl`` (sources of release 1.2 folded in, no mends)
+     - 7120bd3
+     - global route (stopped: overflow)
+     - +21.8 (global route)
+     - 0
+     - -0.6 (global route)
+     - 3 edges
+     - not run
+     -
+     -
+   * - ``mended-rtl`` (first layout)
+     - 483da14
+     - global route (stopped: overflow)
+     - -9.0 (global route)
+     -
+     - +3.0 (global route)
+     - 1 edge
+     - not run
+     -
+     -
+   * - ``mended-rtl`` (spread under edges over capacity)
+     - 79fe7df
+     - sign-off (FAIL: goals, record)
+     - +18.3
+     - 0
+     - +9.6
+     - 0 edges
+     - 0
+     -
+     - 11,409
+   * - ``mended-rtl`` (recovery floor 36 ps)
+     - dad10d3
+     - sign-off (FAIL: record; with ``--record`` PASS); clock report FAIL, 50.1 ps
+     - +24.4
+     - 0
+     - +8.1
+     - 0 edges
+     - 0
+     -
+     - 11,409
+   * - ``mended-rtl``
+     - 3680e31 layout, bench of b4c5e01
+     - sign-off (PASS, recorded)
+     - +24.4
+     - 0
+     - +8.1
+     - 0 edges
+     - 0
+     - 64,496
+     - 11,409

@@ -152,3 +152,37 @@ register, no wait for the transfer's acknowledge, and a wait that ends at the sn
 request instead of its copy. With ``clk`` ten times faster than ``pclk``, no APB sequence was
 found that shows them; they stay listed as a weakness of the bench.
 
+
+Mended RTL
+----------
+
+The draw of the whole run on the first layout of the mended RTL (commit 79fe7df, bench of
+07f2aa4) put 27 of 30 and 16 of 20 caught, within the bars. Two survivors were new, both in the
+BIST sequencer, and each got a test at the ports (commit b4c5e01):
+
+- #2, the ``WAIT_GRANT`` case match stuck at 1 in the logic of ``request_q``. When a grant meets
+  an abort in any state, the mutant drops the request without the release, so chunk control
+  keeps its grant and the input never reopens. ``bist_abort`` now aborts a run in the march and
+  sets the request again while the aborted run settles; the mutant fails with "no new run
+  started" and a chunk that never completes.
+- #91, ``after_reset`` inverted. The mutant samples the run request a settle window after the
+  core reset instead of in its first cycle. ``resets`` now clears a request held through
+  ``rst_n`` shortly after the reset and sets one that was low through it; the mutant fails both.
+
+A copy of the check then caught 28 of 30 and 17 of 20, both new tests included. The other
+survivors are those of release 1.2: #18 and #26 (above), #96, which is #95 of release 1.2 and
+is caught by ``make check-perf-frozen``, and two in control logic that the release 1.2 record did
+not name:
+
+- #103, ``lookup_done`` stuck at 1 in the capture of ``next_nodes`` in ``sru_backend``. The
+  register then copies the allocator's count in every cycle. The argument for #18 holds for it
+  word for word, with the count in place of ``chunk_node_over``: no insert of a chunk comes
+  after its ``lookup_done``, and the next ``chunk_start`` comes after this chunk's
+  ``scatter_start``, so the count does not change in between.
+- #102, ``~collar_we`` stuck at 1 in the read enable of degree bank 2 in BIST. The macro then
+  also reads on the collar's write cycles. The collar compares read data only in the cycle
+  after a read command, and a read command's data reaches the compare before the read of the
+  following write lands, so the extra reads are never compared. In function the select is 0
+  and the term is not used.
+
+Both were reasoned from the RTL, not run; no test at the ports was found that shows either.
