@@ -728,19 +728,24 @@ The read-back of release 1.3 failed. Its checks of the abstract, the models, the
 constraints file passed, and every mode and corner but one matched sign-off within 10 ps. The
 ``shift`` constraints at the slow corner read a worst hold slack of +32.8 ps, on a path between
 two registers of ``u_backend.u_reassembly``, where sign-off reads +16.4 ps on a path into the
-scan input of a register of ``u_backend.u_degree``. The make run stopped there, so
-``make check-views-fault`` did not run on these views. The miss is listed in
-``signoff/pending``. Until the cause is found, take the hold slack of scan shift at SS from
-sign-off (+16.4 ps), not from ``sru_shift_slow.sdc``. The functional constraints, from which
-the timing models were written, matched sign-off exactly.
+scan input of a register of ``u_backend.u_degree``. In OpenROAD's timer the case value
+``scan_en`` = 1 of ``sru_shift_slow.sdc`` and ``sru_shift_fast.sdc`` disables the ``CLK`` to
+``GCLK`` arcs of all 531 clock gates (``report_disabled_edges`` lists them as constant with
+``SE`` = 1), so no register behind a clock gate is clocked in that session, and shift paths
+between such registers are not timed. The sign-off run times them. If you time scan shift in
+OpenROAD with these files, take the hold of shift from sign-off (+16.4 ps at SS, +8.1 ps at FF),
+not from your session. ``make check-views-fault`` passed on these views. The miss is listed in
+``signoff/pending``. The functional constraints, from which the timing models were written,
+matched sign-off exactly.
 
 What was not checked
 --------------------
 
 - Release 1.3 has had no release run. Its figures come from the whole sign-off run with the
   record option, which compares no figure with a record, in the project's own build folder.
-- The read-back of the hand-off views failed on hold in ``shift`` at SS, and
-  ``make check-views-fault`` did not run (section Hand-off views).
+- The read-back of the hand-off views failed on hold in ``shift`` at SS, because OpenROAD's
+  timer leaves the registers behind clock gates unclocked under the shift constraints (section
+  Hand-off views).
 - The SRAMs have typical timing views only, derated by 10% at both corners, and their power is
   the stated full-rate figure, so every power and IR figure is an estimate. The GDS holds no
   layout of them.

@@ -196,5 +196,12 @@ to the SI pin of ``p1_local[168]``, with the same slack as in func (+16.4 ps). I
 reads the hand-off netlist, SPEF and shift constraints as the read-back does, a report into that
 SI pin or its D pin finds no path, with or without unconstrained paths, while the same report
 under the func constraints gives +16.4 ps. Both pins have the clock, and the SI pin is driven
-straight from ``row_data[144]``. Why the path drops out of the read-back's shift session was
-not found; the miss stands in ``signoff/pending``, and release 1.3 is not signed off.
+straight from ``row_data[144]``, but no path starts at ``row_data[144]`` either.
+``report_disabled_edges`` in that session lists the ``CLK`` to ``GCLK`` arcs of all 531 clock
+gates as constant with ``SE`` = 1 under the shift constraints, and none under the func
+constraints. The case value ``scan_en`` = 1 thus stops the clock at every gate in OpenROAD's
+timer, and the registers behind the gates are not timed in the read-back's shift session,
+while the sign-off run times them. Release 1.2's views passed the same comparison within 0.7 ps;
+whether its worst shift hold path lay behind a gate was not looked at. No fix of the hand-off
+constraints was made; the miss stands in ``signoff/pending``, and release 1.3 is not signed
+off.

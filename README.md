@@ -40,9 +40,10 @@ four-state reset, Vt share (SLVT 2.4%), floorplan, the allocator round trip at 1
 against the 100 ps of DR-12, the proofs of the counter clear and the frozen view, the clock
 tree, and each of their faults. `make views check-views` then failed on one of twelve mode and
 corner pairs: in shift at SS the views read hold at +32.8 ps against the sign-off run's +16.4 ps
-(limit 10 ps), because the read-back session finds no path into the SI pin of the flop that ends
-the sign-off run's worst shift hold path; the cause is not known, and the item stands in
-`signoff/pending`. `make check-views-fault` passed. No release run in a fresh clone was made.
+(limit 10 ps): in OpenROAD's timer the case value `scan_en` = 1 of the shift constraints
+disables the clock path through all 531 clock gates, so registers behind them, among them both
+ends of the sign-off run's worst shift hold path, are not timed in the read-back session. No fix
+was made, and the item stands in `signoff/pending`. `make check-views-fault` passed. No release run in a fresh clone was made.
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
@@ -82,7 +83,8 @@ Open, and not checked (details in `doc/integration.rst` and the records):
 - Whether the worst path into a hash bank's address still ends in a hold cell behind the merge
   with the bank's sweep row, as in bank 3 of release 1.1's layout, was not looked at on this
   layout.
-- The hand-off views' read-back in shift mode at SS (above, `signoff/pending`).
+- The hand-off views' read-back in shift mode at SS (above, `signoff/pending`): if you time
+  shift in OpenROAD with the shift constraints, registers behind clock gates are not timed.
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
 - The pins moved along their edges with the new layout; take their places from this release's
   abstract.
