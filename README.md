@@ -47,7 +47,10 @@ was made, and the item stands in `signoff/pending`. `make check-views-fault` pas
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
-CI_SENTENCE
+The test command `make ci` (`.ci/run`) passed in 16 minutes in a fresh clone of commit e5b5a17
+with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
+coverage, the flow through placement with its checks, equivalence of the placed netlist and
+the early sign-off. The CI of the previous landing (08f6346) passed in 1,078 s.
 
 Closed: every target below, the goals of release 1.1, the three defects of release 1.2, the
 lookup goal measured in the specification's window near three quarters full, DR-12, the
