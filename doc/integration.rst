@@ -347,7 +347,8 @@ Each reset acts on its own clock domain alone. All three assert asynchronously.
        MBIST_STATUS reads busy and done 0 from the reset on and keeps its results until 1,023
        ``clk`` cycles after the reset ends. After it rises the core clears its tables (256
        cycles) and reloads the configuration, and ``s_edge_tready`` rises at most 300 ``clk``
-       cycles plus 8 ``pclk`` cycles later, with ``pclk`` running.
+       cycles plus 8 ``pclk`` cycles after the later of ``rst_n`` and ``preset_n`` rises, with
+       ``pclk`` running.
    * - ``preset_n``
      - 4 ``pclk`` cycles
      - Returns the APB registers to their reset values and sends them to the core when it
@@ -358,7 +359,7 @@ Each reset acts on its own clock domain alone. All three assert asynchronously.
    * - ``trst_n``
      - the cell's pulse width
      - Resets the TAP to Test-Logic-Reset, which selects IDCODE, and clears the BIST run
-       request, which aborts a run.
+       request, which aborts a run that has not yet taken its result.
 
 Test access port
 ----------------
@@ -414,22 +415,25 @@ and released. Run it through the TAP as follows.
    up to the third rising edge of ``clk`` after the falling ``tck`` edge of Update-DR (the
    fourth when the request's synchronizer misses the change), and none starts after that until
    the run has set done.
-2. Wait for the run. The march takes 20,480 ``clk`` cycles (10 operations on each of 2,048
-   addresses), and the settle windows of 1,023 cycles on both sides of it add to that. In the
-   RTL testbench a chunk held at the input of an idle core started 22,588 ``clk`` cycles
-   (22.6 us) after Update-DR, as the run set done. Captures of MBIST_STATUS back to back, 920 ns
+2. Wait for the run. On an idle core a run takes about 22,600 ``clk`` cycles from Update-DR
+   to done: 20,480 of march (10 operations on each of 2,048 addresses), two settle windows of
+   1,023 cycles and the hand-over. In the RTL testbench a chunk held at the input of an idle
+   core started 22,588 ``clk`` cycles (22.6 us) after Update-DR, as the run set done. Captures of MBIST_STATUS back to back, 920 ns
    apart, read pass 23.5 us after the request.
 3. Load MBIST_STATUS and capture its 18 bits until done is 1 and busy is 0. Pass is 1 when no
    fail flag is set. Flag 4+i is hash bank i (0 to 7), flag 12 the staging memory, flag 13 the
    CSR memory and flags 14 to 17 the degree banks 0 to 3.
-4. Shift a 0 into MBIST_CTRL. A new run needs the request cleared and set again.
+4. Shift a 0 into MBIST_CTRL. A new run needs the request cleared and set again. The input
+   has reopened at done already, whether or not the request is still set.
 
 Pass, aborted and the fail flags change only after done has been 0 for 1,023 ``clk`` cycles,
 and done rises at least 1,023 cycles after they last changed, so each capture reads one
 consistent status while ``tck`` runs at 1 MHz or faster. This also holds across ``rst_n``.
 
-Clearing the request during a run aborts it, and ``trst_n`` or ``rst_n`` does the same. The
-block then clears its memories and reports done with aborted set. After ``rst_n`` the results
+Clearing the request, by a scan or by ``trst_n``, aborts the run when it comes before the run
+has taken its result, 16 ``clk`` cycles after the march ends. The block then clears its memories
+and reports done with aborted set. A request cleared later leaves the run to end as it would
+have. ``rst_n`` aborts a run at any time. After ``rst_n`` the results
 clear 1,023 cycles after the reset ends, and with the request held through the reset, aborted
 is then set and done follows 1,023 cycles later. If you set the request again before the
 previous run has set done, the new run starts as soon as done is set, and done is then 1 for a

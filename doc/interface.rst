@@ -140,7 +140,8 @@ other bits of ``tkeep`` are ignored. Present edges are numbered in order of ``e`
 and in order of beats within a chunk, starting at 0. This number is the edge index.
 
 ``s_edge_tlast`` marks the last beat of a chunk. A last beat with no present edge is legal, and
-a chunk may consist of that beat alone (an empty chunk).
+a chunk may consist of that beat alone (an empty chunk). Any other beat may carry no present
+edge as well.
 
 A present edge whose index is at or above the edge limit is consumed without lookup, is not
 counted, and sets the chunk's edge-over flag. The edge limit is the smaller of ``EDGE_LIMIT``
@@ -150,13 +151,14 @@ chunk's node-over flag, and every edge that has such an ID is dropped from the C
 
 ``s_edge_tready`` is low while ``rst_n`` is low, without waiting for a clock edge. After reset
 it stays low until the core has cleared its tables and received its configuration (see Resets).
-Between chunks it is low until the tables of the previous chunk have been cleared, while
-``CTRL.ENABLE`` is 0, and while a memory BIST run is requested or running. After the falling
-edge of ``tck`` at which Update-DR sets the run request, a chunk can start at the latest on the
-third rising edge of ``clk`` (the fourth when the request's synchronizer misses the change), and
-no chunk starts again until MBIST_STATUS shows done. Within a chunk it
-falls only for back-pressure. Once the first beat of a chunk has been accepted, the chunk is
-accepted to its last beat whatever the state of ``CTRL.ENABLE`` or of a BIST request.
+Between chunks it is low until the tables of the previous chunk have been cleared, and while
+``CTRL.ENABLE`` is 0. Around a memory BIST run it is low from the run request until the
+``clk`` edge after the run sets done, whether or not the request is still set then. After the
+falling edge of ``tck`` at which Update-DR sets the run request, a chunk can start at the latest
+on the third rising edge of ``clk`` (the fourth when the request's synchronizer misses the
+change). Within a chunk it falls only for back-pressure. Once the first beat of a chunk has
+been accepted, the chunk is accepted to its last beat whatever the state of ``CTRL.ENABLE`` or
+of a BIST request.
 
 Node map stream
 ---------------
@@ -165,7 +167,9 @@ Each local ID that a chunk numbers leaves as one pair. Field ``f`` (0 to 3) of a
 global ID in ``tdata[64f+31:64f]`` and the local ID, zero-extended, in ``tdata[64f+63:64f+32]``.
 ``tkeep[8f+7:8f]`` is ``8'hFF`` for each field that holds a pair, and fields fill from ``f = 0``
 upward, so that ``tkeep`` is ``32'h000000FF``, ``32'h0000FFFF``, ``32'h00FFFFFF`` or
-``32'hFFFFFFFF``. A beat is sent as soon as one pair is ready, so beats are often partial.
+``32'hFFFFFFFF``. A beat is sent as soon as one pair is ready, so beats are often partial. With
+``m_node_tready`` high, the pair of a new ID that meets no contention is sent 8 cycles after
+its edge beat is accepted.
 ``tlast`` is 0 on pair beats.
 
 After the last pair of a chunk comes one status beat with ``tlast`` = 1 and
@@ -201,8 +205,8 @@ CSR stream
 ----------
 
 A CSR beat carries eight 16-bit values. Value ``f`` is ``tdata[16f+15:16f]``, and
-``tkeep[2f+1:2f]`` is ``2'b11`` where the value is used, filling from ``f = 0`` upward. The last
-beat of each section may be partial. A chunk's CSR leaves in three sections, named by
+``tkeep[2f+1:2f]`` is ``2'b11`` where the value is used, filling from ``f = 0`` upward. Only the
+last beat of each section may be partial. A chunk's CSR leaves in three sections, named by
 ``m_csr_tuser``.
 
 .. list-table:: CSR sections
@@ -271,23 +275,25 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - ``NODE_LIMIT``
      - RW
      - 1536
-     - [11:0]. The core uses the smaller of this and 1,536.
+     - [11:0]. The core uses the smaller of this and 1,536. Other bits read 0.
    * - 0x00C
      - ``EDGE_LIMIT``
      - RW
      - 2048
-     - [11:0]. The core uses the smaller of this and 2,048.
+     - [11:0]. The core uses the smaller of this and 2,048. Other bits read 0.
    * - 0x010
      - ``STATUS``
      - RO
      -
      - [0] CLEAN, [1] LOOKUP_BUSY, [2] BACKEND_BUSY, [3] BIST_BUSY, [4] CONFIG_VALID,
-       [5] PERF_FROZEN (see Counter freeze)
+       [5] PERF_FROZEN (see Counter freeze and the table below)
    * - 0x014
      - ``ERROR``
      - RW1C
      - 0
-     - [0] NODE_OVER, [1] EDGE_OVER, set by any chunk, cleared by writing 1
+     - [0] NODE_OVER, [1] EDGE_OVER, set by a chunk when its CSR status beat is accepted (the
+       event that ``CHUNKS`` counts), cleared by writing 1. A chunk's error can show one
+       status copy before ``CHUNKS`` and ``LAST_CHUNK`` count the chunk.
    * - 0x018
      - ``CHUNKS``
      - RO
@@ -302,12 +308,13 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - ``PERF_CYCLES``
      - RO
      - 0
-     - Core cycles with a chunk in lookup
+     - Core cycles with a chunk in lookup, the extent of ``STATUS.LOOKUP_BUSY``
    * - 0x024
      - ``PERF_IDS``
      - RO
      - 0
-     - IDs resolved
+     - IDs of admitted edges looked up, over-limit answers included, so two for each admitted
+       edge
    * - 0x028
      - ``PERF_BANK_BUSY``
      - RO
@@ -333,7 +340,9 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
      - ``PERF_STALL``
      - RO
      - 0
-     - Core cycles in lookup with ``s_edge_tvalid`` high and ``s_edge_tready`` low
+     - Core cycles in lookup with ``s_edge_tvalid`` high and ``s_edge_tready`` low. This
+       includes the first beat of the next chunk waiting while the previous chunk is still in
+       lookup.
    * - 0x03C
      - ``PERF_CTRL``
      - RW
@@ -345,10 +354,39 @@ write to a read-only register. Addresses are byte addresses of 32-bit registers,
 all three to the core through a synchronized handshake. A chunk uses the values that the core
 held when its first beat was accepted, so change them only between chunks. The status
 registers are copied from the core continuously, and a value that you read is at most 16
-``pclk`` cycles old. For the first 10 ``pclk`` cycles after ``preset_n`` rises they read 0, until
-the first copy arrives. The ``PERF`` counters are 32 bits wide and wrap. ``rst_n`` clears the
-counters, ``CHUNKS`` and ``LAST_CHUNK``. An error that a chunk raises within 10 ``pclk`` cycles
+``pclk`` cycles old. After ``preset_n`` rises they read 0 until the first copy arrives, at most
+10 ``pclk`` cycles later while ``rst_n`` is high, and otherwise only after ``rst_n`` has risen.
+The ``PERF`` counters are 32 bits wide and wrap. ``rst_n`` clears the counters, ``CHUNKS`` and
+``LAST_CHUNK``. An error that a chunk raises within 10 ``pclk`` cycles
 before ``rst_n`` or ``preset_n`` asserts, or while ``preset_n`` is low, may not reach ``ERROR``.
+
+The ``STATUS`` bits other than ``PERF_FROZEN`` have the following extents in the core, and the
+register shows them with the copy's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bit
+     - 1 while
+   * - ``CLEAN``
+     - Both table sweeps have ended and no chunk or BIST run has started since. It falls one
+       cycle after a chunk's first beat is accepted, or when the core hands the macros to a BIST
+       run.
+   * - ``LOOKUP_BUSY``
+     - From the acceptance of a chunk's first beat until every ID of the chunk has its result,
+       pauses of the input included.
+   * - ``BACKEND_BUSY``
+     - From the cycle after a chunk's lookup ends until the cycle after its CSR status beat has
+       been accepted, except for one cycle between the prefix sum and the scatter. In that cycle,
+       and in the cycle before the bit rises, a copy can show both busy bits 0 in the middle of a
+       chunk, so use ``CHUNKS`` to tell that a chunk has ended.
+   * - ``BIST_BUSY``
+     - From the cycle after the core takes a BIST run request until the run sets done.
+   * - ``CONFIG_VALID``
+     - The core holds a configuration. It is 0 from ``rst_n`` until the core has taken the
+       reloaded configuration. No copy is taken while ``rst_n`` is low, so the register keeps the
+       copy from before the reset until the first copy after it.
 
 Counter freeze
 ~~~~~~~~~~~~~~
@@ -445,7 +483,7 @@ The TAP follows IEEE 1149.1 with an 8-bit instruction register. The block is one
 TAPs on a daisy chain, so both all zeros and all ones select BYPASS. ``tdo`` changes on the
 falling edge of ``tck`` and is 0 outside the Shift-IR and Shift-DR states. Registers shift
 least significant bit first. Capture-IR loads ``8'b00000001``. Test-Logic-Reset, reached by
-``trst_n`` or by five cycles of ``tms`` high, selects IDCODE.
+``trst_n`` or by five cycles of ``tms`` high, selects IDCODE and clears the BIST run request.
 
 .. list-table::
    :header-rows: 1
@@ -481,13 +519,17 @@ hash bank i (0 to 7), bit 12 to the staging memory, bit 13 to the CSR memory and
 to degree banks 0 to 3. Setting the run request starts a run. The core first stops starting new
 chunks and finishes the chunk it has started, with both of its output streams. It then tests
 the macros, clears them, and sets done, with pass when no flag is set. Clearing the request
-during a run aborts it. The core then clears the macros and sets done and aborted. Chunks can
-start again once done is set. The status holds until the next run, and a new run needs the
-request to be cleared and set again. Pass, aborted and the fail flags change only after done has
+before the run has taken its result, 16 ``clk`` cycles after the march ends, aborts the run,
+also while the core still finishes a chunk. The core then clears the macros and sets done and
+aborted. A request cleared later leaves the run to end as it would have. Chunks can start again
+once done is set. The status holds until the next run, and a new run needs the request to be
+cleared and set again. Pass, aborted and the fail flags change only after done has
 been 0 for 1,023 ``clk`` cycles, and done rises at least 1,023 cycles after they last changed, so
 each capture reads one consistent status while ``tck`` runs at 1 MHz or faster. A new run requested
 before the previous one has set done starts as soon as it does, so done is then 1 for a single
-``clk`` cycle, which a capture can miss.
+``clk`` cycle, which a capture can miss. MBIST_STATUS does not read 0 until a first run: pass,
+aborted and the fail flags have no value at power-up until they clear 1,023 ``clk`` cycles after
+``rst_n`` rises. Resets gives the status across ``rst_n``.
 
 Resets
 ------
@@ -501,8 +543,8 @@ pass, aborted and the fail flags keep their values until 1,023 ``clk`` cycles af
 rises. They then clear, and when the run request was held through the reset, aborted is set and
 done follows 1,023 cycles later. After ``rst_n`` rises, the core clears its tables
 (256 cycles) and asks the APB side for the configuration. ``s_edge_tready`` rises when both are
-done, at most 300 core cycles plus 8 ``pclk`` cycles after ``rst_n`` rises. Hold ``rst_n`` low
-for at least 4 ``clk`` cycles.
+done, at most 300 core cycles plus 8 ``pclk`` cycles after the later of ``rst_n`` and
+``preset_n`` rises. Hold ``rst_n`` low for at least 4 ``clk`` cycles.
 
 ``preset_n`` returns the APB registers to their reset values. When it rises, the APB side sends
 these values to the core, so that both copies agree again. The core takes no configuration
@@ -511,7 +553,8 @@ the values it started with. ``apb_pready`` is low while ``preset_n`` is low, wit
 clock edge, and for two ``pclk`` edges after it rises. Hold ``preset_n`` low for at least 4
 ``pclk`` cycles.
 
-``trst_n`` resets the TAP alone and clears the BIST run request, which aborts a run. It is
+``trst_n`` resets the TAP alone and clears the BIST run request, which aborts a run that has
+not yet taken its result (see Test access port). It is
 asynchronous and needs no clock.
 
 Scan

@@ -221,7 +221,9 @@ near three quarters full a miss stays in its lane for up to about 220 cycles. Th
 model (``model/sru_model.py throughput``) simulates the pipeline of this section cycle by
 cycle, with oldest-ready issue, round-robin arbitration, the insert write's port cycle, four
 credits a bank, one staging write a cycle and the reassembly window. For a chunk of 1,536 random
-nodes over 2,048 edges, 40 chunks a depth, it gives the figures below. The window is the
+nodes over 2,048 edges, 40 chunks a depth, it gives the figures below. The chunk's first ID is
+new, and 1,535 of its other 4,095 IDs, drawn at random, are new as well. Every other ID repeats
+one of the distinct IDs already seen in the chunk, each with the same chance. The window is the
 stretch of the input from the beat that carries the 1,434th new ID to the one that carries the
 1,536th, where the table is between 70% and 75% full.
 
@@ -439,8 +441,13 @@ driven by one kit buffer, whose output is held at 0 by case analysis in ``func``
 ``mbist``.
 
 To see a failing macro in simulation, the macro models can hold one data bit at 0 on every read.
-``+stuck_macro`` gives a comma-separated list of instance name fragments (``u_csr_ram``, for
-example), ``+stuck_bit`` the bit, and ``+stuck_from_ns`` the time from which the bit sticks (0 if
+``+stuck_macro`` gives a comma-separated list of instance name fragments, and every macro whose
+instance path below the testbench's ``dut`` contains one of them is affected. The fragments for
+the macros and their fail flags are ``u_hash_ram`` for all eight hash banks (flags 4 to 11,
+``u_banks.bank[i]`` for hash bank i alone), ``u_staging_ram`` (flag 12), ``u_csr_ram`` (flag
+13) and ``u_degree_ram`` for all four degree banks (flags 14 to 17, ``u_degree.bank[j]`` for
+degree bank j alone). ``bank[i]`` by itself also names degree bank i when i is 3 or less.
+``+stuck_bit`` gives the bit, and ``+stuck_from_ns`` the time from which the bit sticks (0 if
 it is not given). Without ``+stuck_macro`` the models are unchanged. The bits chosen in the
 testbench are ones that the function always writes as 0, so the chunks in the same run are not
 affected. The ``mbist`` run passes BIST first and then runs it again with the staging and CSR
