@@ -104,24 +104,31 @@ check-views: $(READBACK_RESULTS) $(VIEW_DIR)/$(DESIGN_NAME).gds
 
 # Damaged views
 # A copy of the views in which the fast functional constraints are the slow
-# corner's and the abstract has lost one pin. The read-back must refuse both.
+# corner's, the fast shift constraints hold scan_en at its port again, so that
+# the clock gates close, and the abstract has lost one pin. The read-back must
+# refuse all three.
 FAULT_DIR      = build/views_check/fault
 FAULT_LEF_PIN  = scan_out[7]
 check-views-fault: $(VIEW_FILES)
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)/views
 	for name in $(VIEW_NAMES); do ln -s $(FINAL_DIR)/$$name $(FAULT_DIR)/views/$$name; done
-	rm $(FAULT_DIR)/views/$(DESIGN_NAME)_func_fast.sdc $(FAULT_DIR)/views/$(DESIGN_NAME).lef
+	rm $(FAULT_DIR)/views/$(DESIGN_NAME)_func_fast.sdc $(FAULT_DIR)/views/$(DESIGN_NAME)_shift_fast.sdc \
+	  $(FAULT_DIR)/views/$(DESIGN_NAME).lef
 	cp $(FINAL_DIR)/$(DESIGN_NAME)_func_slow.sdc $(FAULT_DIR)/views/$(DESIGN_NAME)_func_fast.sdc
+	{ cat $(FINAL_DIR)/$(DESIGN_NAME)_shift_fast.sdc; echo "set_case_analysis 1 [get_ports {scan_en}]"; } \
+	  > $(FAULT_DIR)/views/$(DESIGN_NAME)_shift_fast.sdc
 	awk '$$1 == "PIN" && $$2 == "$(FAULT_LEF_PIN)" { skip = 1 } !skip { print } \
 	     skip && $$1 == "END" && $$2 == "$(FAULT_LEF_PIN)" { skip = 0 }' \
 	  $(FINAL_DIR)/$(DESIGN_NAME).lef > $(FAULT_DIR)/views/$(DESIGN_NAME).lef
 	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views VIEW_DIR=$(FAULT_DIR)/views CHECK_VIEWS_DIR=$(FAULT_DIR)/readback \
-	     READBACK_MODES=func READBACK_CORNERS=fast > $(FAULT_DIR)/readback.log 2>&1; then \
+	     READBACK_MODES="func shift" READBACK_CORNERS=fast > $(FAULT_DIR)/readback.log 2>&1; then \
 	  cat $(FAULT_DIR)/readback.log; echo "FAIL: the read-back passed the damaged views"; exit 1; fi
 	grep "^\[views\]" $(FAULT_DIR)/readback.log
 	grep -q "^\[views\] FAIL func fast setup" $(FAULT_DIR)/readback.log \
 	  || { echo "FAIL: the slow constraints passed at the fast corner"; exit 1; }
+	grep -q "^\[views\] FAIL shift fast .*clock gates pass no clock edge" $(FAULT_DIR)/readback.log \
+	  || { echo "FAIL: the shift constraints that close the clock gates passed"; exit 1; }
 	grep "^\[views\] FAIL" $(FAULT_DIR)/readback.log | grep -qF "$(FAULT_LEF_PIN)" \
 	  || { echo "FAIL: the abstract without $(FAULT_LEF_PIN) passed"; exit 1; }
-	echo "PASS: the read-back refused both damaged views"
+	echo "PASS: the read-back refused all three damaged views"

@@ -18,6 +18,156 @@ read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 enable_checks
 
+# Collect the load pins behind a net's buffers and inverters, with the value
+# each one sees
+proc case_loads {net value} {
+  set loads {}
+  set todo [list [list $net $value]]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net level
+    set todo [lrange $todo 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set next [expr {[get_property $lib_cell is_inverter] ? !$level : $level}]
+        lappend todo [list [get_nets -of_objects $output] $next]
+        continue
+      }
+      lappend loads $pin $level
+    }
+  }
+  return $loads
+}
+
+# List the clock gates whose clock arc a constant disables
+proc closed_gates {} {
+  with_output_to_variable text {report_disabled_edges}
+  set gates {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) CLK GCLK .*\mconstant\M} $line -> gate]} {
+      dict set gates $gate 1
+    }
+  }
+  return [dict keys $gates]
+}
+
+# List the enables of a gate that a constant holds at 1
+proc held_enables {gate} {
+  with_output_to_variable text [list report_constant [get_cells $gate]]
+  set enables {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(ENA|SE)\s+1\s*$} $line -> enable]} {
+      lappend enables $enable
+    }
+  }
+  return $enables
+}
+
+# Find the pins where a held enable leaves the logic ahead of its buffers
+# These are the gate's own pin, the buffers' inputs, and the inputs of the
+# combinational cell that drives them.
+proc gate_inputs {gate enable registers} {
+  set pin [get_pins $gate/$enable]
+  set found [list [get_full_name $pin]]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $registers [get_full_name $cell]]} {
+      break
+    }
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set pin $inputs
+      lappend found [get_full_name $pin]
+      continue
+    }
+    foreach input $inputs {
+      lappend found [get_full_name $input]
+    }
+    break
+  }
+  return $found
+}
+
+# Move each case value that closes clock gates off its port or pin
+# The timer passes no clock edge through a clock gate whose ENA or SE pin is
+# held at 1, although the gate is then open, so every register behind it would
+# go untimed. Such a value is set instead on each other pin that it reaches
+# through buffers and inverters, and the pins that lead to the gates' enables
+# are left free.
+set work $::env(RESULTS_DIR)/views
+file mkdir $work
+set closed [closed_gates]
+set case_moves {}
+if {[llength $closed]} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set free {}
+  foreach gate $closed {
+    foreach enable [held_enables $gate] {
+      foreach pin [gate_inputs $gate $enable $registers] {
+        dict set free $pin 1
+      }
+    }
+  }
+  set case_file $work/${name}_${mode}_$corner.case.sdc
+  write_sdc -no_timestamp $case_file
+  foreach command [sdc_commands $case_file] {
+    if {![regexp {^set_case_analysis ([01]) \[(get_ports|get_pins) \{([^\}]+)\}\]$} $command -> value kind object_name]} {
+      continue
+    }
+    if {$kind eq "get_ports"} {
+      set object [get_ports $object_name]
+      set net [get_nets -quiet $object_name]
+    } else {
+      set object [get_pins $object_name]
+      set net [get_nets -quiet -of_objects $object]
+    }
+    if {![llength $net]} {
+      error "views_sdc: no net behind the case value on $object_name"
+    }
+    set loads [case_loads $net $value]
+    set left 0
+    foreach {pin level} $loads {
+      if {[dict exists $free [get_full_name $pin]]} {
+        incr left
+      }
+    }
+    if {!$left} {
+      continue
+    }
+    unset_case_analysis $object
+    set moved 0
+    foreach level {0 1} {
+      set pins {}
+      foreach {pin pin_level} $loads {
+        if {$pin_level == $level && ![dict exists $free [get_full_name $pin]]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins]} {
+        set_case_analysis $level $pins
+        incr moved [llength $pins]
+      }
+    }
+    lappend case_moves $object_name $value $moved $left
+    report_figure view_${mode}_${corner}_case_moved "$object_name=$value to $moved pins, $left left free"
+  }
+}
+set still_closed [llength [closed_gates]]
+report_figure view_${mode}_${corner}_closed_gates "[llength $closed] before, $still_closed after"
+if {$still_closed} {
+  error "views_sdc: $still_closed clock gates still pass no clock edge"
+}
+
 # Read the parasitics again, since the budgets asked for arrivals before
 # the loads were set
 read_parasitics $spef
@@ -30,8 +180,6 @@ foreach clock [all_clocks] {
 }
 
 # Keep each port's slack for the read-back
-set work $::env(RESULTS_DIR)/views
-file mkdir $work
 write_port_slacks $work/${name}_${mode}_$corner.ports
 
 # Write the constraints as the timer holds them, one command a line
@@ -144,6 +292,11 @@ dict for {pin clocks} $references {
     puts $stream "#   $clock: [join $times {, }] at $pin (mean of all registers [format %.1f [dict get $means $clock]])"
     report_figure view_${mode}_${corner}_${clock}_reference "[join $times {, }] at $pin"
   }
+}
+foreach {object_name value moved left} $case_moves {
+  puts $stream "# The case value $value of $object_name stands on the $moved pins that it reaches through"
+  puts $stream "# buffers, bar $left that lead to clock gate enables, since a timer passes no clock edge"
+  puts $stream "# through a gate whose enable is held at 1."
 }
 puts $stream [join $plain \n]
 if {[llength $rebound]} {

@@ -183,6 +183,30 @@ foreach pin [all_registers -clock_pins] {
 }
 result unclocked_registers $unclocked
 
+# Count clock gates that pass no clock edge
+# A case value of 1 on a gate's enable disables its CLK to GCLK arc in the
+# timer, and the registers behind the gate then go untimed.
+with_output_to_variable text {report_disabled_edges}
+set closed {}
+set disabled 0
+foreach line [split $text \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  incr disabled
+  if {[regexp {^(\S+) CLK GCLK .*\mconstant\M} $line -> gate]} {
+    dict set closed $gate 1
+  }
+}
+if {!$disabled} {
+  result FAIL $mode $corner the timer reported no disabled edge, though the case values disable some
+} elseif {[dict size $closed]} {
+  result FAIL $mode $corner [dict size $closed] clock gates pass no clock edge under the case values, \
+    such as [lindex [dict keys $closed] 0]
+} else {
+  result gates pass no clock gate is closed by a case value
+}
+
 # Report the worst slack
 result setup_ps [format %.3f [worst_slack -max]]
 result hold_ps [format %.3f [worst_slack -min]]
