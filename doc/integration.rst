@@ -659,6 +659,14 @@ bound from a reset pin reaches an output (``rst_n`` to ``s_edge_tready``), the f
 bound for that path alone, shortened by the same arrival, because the bound ignores clock
 latency.
 
+OpenROAD's timer passes no clock edge through a clock gate whose enable is held at 1 by a case
+value, although the gate is then open, so the registers behind it would go untimed. The files
+therefore hold such a value on the pins that it reaches, not on its port or driver pin, and
+leave the gates' enables free. In ``shift``, ``scan_en`` = 1 stands on the ``SE`` pins of the
+17,889 scan flops (one command each), and in ``mbist`` the collar select = 1 stands on the 334
+pins that it drives, bar the OR input that enables the 14 collar clock gates. The head of each
+file says so.
+
 The timing models have no arcs on ``scan_en`` and ``scan_mode``, which the functional mode
 holds, nor on inputs that nothing reads (such as ``apb_paddr[1:0]``) and outputs that a tie
 cell drives. They carry arcs on ``scan_in``, which matter in shift alone.
@@ -670,11 +678,13 @@ the netlist and its parasitics, checks that every command took hold and every lo
 parasitics, and compares the worst setup and hold slack with the sign-off report of the same
 DEF. A mode and corner passes when both differ from sign-off by at most 10 ps, 1% of the core
 period, in every mode. The slack through each port must also stay within 10 ps of the slack
-under the original constraints. ``make check-views-fault`` repeats the read-back on a damaged
-copy, whose fast functional constraints are the slow corner's and whose abstract lacks
-``scan_out[7]``, and passes only when both faults are refused.
+under the original constraints. The read-back also fails when the timer reports a clock
+gate's clock arc disabled by a constant. ``make check-views-fault`` repeats the read-back on a damaged copy,
+whose fast functional constraints are the slow corner's, whose fast shift constraints hold
+``scan_en`` on its port again, and whose abstract lacks ``scan_out[7]``, and passes only when
+all three faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (whole sign-off run)
+.. list-table:: Read-back against sign-off, worst slack in ps (views of record ``views-clock-gates``)
    :header-rows: 1
    :widths: 10 10 14 14 14 14 24
 
@@ -703,14 +713,14 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - SS
      - +49.2
      - +49.2
-     - +32.8
      - +16.4
-     - fail, hold 16.5 ps apart
+     - +16.4
+     - pass
    * - shift
      - FF
      - +381.9
      - +381.9
-     - +10.4
+     - +8.1
      - +8.1
      - pass
    * - mbist
@@ -728,28 +738,16 @@ copy, whose fast functional constraints are the slow corner's and whose abstract
      - +9.5
      - pass
 
-The read-back of release 1.3 failed. Its checks of the abstract, the models, the GDS and every
-constraints file passed, and every mode and corner but one matched sign-off within 10 ps. The
-``shift`` constraints at the slow corner read a worst hold slack of +32.8 ps, on a path between
-two registers of ``u_backend.u_reassembly``, where sign-off reads +16.4 ps on a path into the
-scan input of a register of ``u_backend.u_degree``. In OpenROAD's timer the case value
-``scan_en`` = 1 of ``sru_shift_slow.sdc`` and ``sru_shift_fast.sdc`` disables the ``CLK`` to
-``GCLK`` arcs of all 531 clock gates (``report_disabled_edges`` lists them as constant with
-``SE`` = 1), so no register behind a clock gate is clocked in that session, and shift paths
-between such registers are not timed. The sign-off run times them. If you time scan shift in
-OpenROAD with these files, take the hold of shift from sign-off (+16.4 ps at SS, +8.1 ps at FF),
-not from your session. ``make check-views-fault`` passed on these views. The miss is listed in
-``signoff/pending``. The functional constraints, from which the timing models were written,
-matched sign-off exactly.
+Every check of the read-back passed on the views of release 1.3, and every mode and corner
+matched sign-off within 2.4 ps. The views written before the case values were moved (record
+``mended-rtl``) read hold in ``shift`` at SS 16.5 ps off sign-off, with 531 clock gates closed,
+and record ``views-clock-gates`` gives the change.
 
 What was not checked
 --------------------
 
 - Release 1.3 has had no release run. Its figures come from the whole sign-off run with the
   record option, which compares no figure with a record, in the project's own build folder.
-- The read-back of the hand-off views failed on hold in ``shift`` at SS, because OpenROAD's
-  timer leaves the registers behind clock gates unclocked under the shift constraints (section
-  Hand-off views).
 - The SRAMs have typical timing views only, derated by 10% at both corners, and their power is
   the stated full-rate figure, so every power and IR figure is an estimate. The GDS holds no
   layout of them.

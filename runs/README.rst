@@ -340,3 +340,13 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 64,496
      - 11,409
+   * - ``views-clock-gates``
+     - 3680e31 layout, new view scripts
+     - hand-off views read-back (PASS, 12 of 12)
+     - +24.4
+     - 0
+     - +8.1
+     - 0 edges
+     - 0
+     - 64,496
+     - 11,409

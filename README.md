@@ -13,8 +13,9 @@ through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 CSR memories in the lower row, lanes to the north, back end to the south, clock, APB and TAP
 in the west block.*
 
-**Release 1.3** is this commit's design, not signed off: the sign-off command passes, but the
-project's read-back of the hand-off views misses in one mode and corner (Status). It mends three
+**Release 1.3** is this commit's design. The sign-off command passes, and so do the project's
+own checks and the read-back of the hand-off views; no release run in a fresh clone has been
+made yet (Status). It mends three
 defects of release 1.2: a BIST request let chunks start for about a microsecond, the core could
 take at power-up a configuration that the APB side never sent, and a core reset could tear the
 BIST status that the TAP captures (record `runs/release-1.2-defects.rst`). Each has a test in
@@ -29,7 +30,7 @@ from commit 76061a4.
 
 ## Status
 
-Release 1.3 is not signed off. The whole run with `--record` in the project's build folder on
+The whole run with `--record` in the project's build folder on
 the inputs of commit 3680e31 (`make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`, flow at 8 threads) ended **SIGNOFF PASS**: 29
 checks passed, among them equiv, rtl, crossings, bench, gatesim, mutants, slack, drc, lvs, ir and
@@ -38,12 +39,14 @@ func and mbist); frozen, antenna, rebuilt and levels had nothing to judge, and r
 written. `make checks clock-report` passed: scan shift on 8 of 8 chains with 17,889 flops,
 four-state reset, Vt share (SLVT 2.4%), floorplan, the allocator round trip at 125.8 ps
 against the 100 ps of DR-12, the proofs of the counter clear and the frozen view, the clock
-tree, and each of their faults. `make views check-views` then failed on one of twelve mode and
-corner pairs: in shift at SS the views read hold at +32.8 ps against the sign-off run's +16.4 ps
-(limit 10 ps): in OpenROAD's timer the case value `scan_en` = 1 of the shift constraints
-disables the clock path through all 531 clock gates, so registers behind them, among them both
-ends of the sign-off run's worst shift hold path, are not timed in the read-back session. No fix
-was made, and the item stands in `signoff/pending`. `make check-views-fault` passed. No release run in a fresh clone was made.
+tree, and each of their faults. The hand-off views of that run failed their read-back in shift
+at SS (hold +32.8 ps against the sign-off run's +16.4 ps): OpenROAD's timer passes no clock edge
+through a clock gate whose enable a case value holds at 1, so the registers behind the 531 gates
+went untimed. The views now carry such case values on the pins they reach and leave the gates'
+enables free (record `runs/views-clock-gates.rst`), and `make views check-views
+check-views-fault` on the same layout passed: all twelve mode and corner pairs within 2.4 ps of
+sign-off, and all three damaged views refused. `signoff/pending` is empty. No release run in a
+fresh clone was made.
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
@@ -86,8 +89,13 @@ Open, and not checked (details in `doc/integration.rst` and the records):
 - Whether the worst path into a hash bank's address still ends in a hold cell behind the merge
   with the bank's sweep row, as in bank 3 of release 1.1's layout, was not looked at on this
   layout.
-- The hand-off views' read-back in shift mode at SS (above, `signoff/pending`): if you time
-  shift in OpenROAD with the shift constraints, registers behind clock gates are not timed.
+- The interface document now states behaviours that a verifier had to guess, some of which a
+  user may not expect: `STATUS.BACKEND_BUSY` has two one-cycle gaps within a chunk, so a status
+  copy can show both busy bits 0 mid-chunk; `ERROR` can show a chunk's error one status copy
+  before `CHUNKS` counts it; MBIST_STATUS results have no reset value at power-up until 1,023
+  cycles after `rst_n`; a BIST request cleared after the run has taken its result no longer
+  aborts it. These were measured in probe simulations that were not kept, and no testbench test
+  holds them.
 - The hand-off views are timed at SS and FF only, and read back in OpenROAD's timer only.
 - The pins moved along their edges with the new layout; take their places from this release's
   abstract.
