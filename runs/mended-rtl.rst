@@ -203,5 +203,30 @@ constraints. The case value ``scan_en`` = 1 thus stops the clock at every gate i
 timer, and the registers behind the gates are not timed in the read-back's shift session,
 while the sign-off run times them. Release 1.2's views passed the same comparison within 0.7 ps;
 whether its worst shift hold path lay behind a gate was not looked at. No fix of the hand-off
-constraints was made; the miss stands in ``signoff/pending``, and release 1.3 is not signed
-off.
+constraints was made in this run; record ``views-clock-gates`` gives the fix and the read-back
+that then passed.
+
+Hash bank addresses
+-------------------
+
+In release 1.1's layout the worst setup path into a hash bank's address ended in a hold cell
+that the repair had put behind the gate where the lanes' requests meet the bank's own sweep row
+(record ``power-recovery``). On this layout a session with the hand-off netlist, parasitics
+and ``func`` constraints of each corner reported the 64 address pins of the eight hash banks.
+The worst setup path at SS is also the design's worst, and it has no hold cell::
+
+    u_lookup.u_lanes.lane[0].u_lane.req_row[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    ... rebuffer, remap and logic cells, no hold cell ...
+    _051542_/Y (AO21x2_ASAP7_75t_SL)
+    u_lookup.u_banks.bank[1].u_bank.u_hash_ram.u_ram/addr_in[2]     slack 24.4 ps
+
+The worst hold path at FF starts in the bank's BIST collar and takes its three hold cells
+ahead of the merge, on its own branch::
+
+    u_lookup.u_banks.bank[4].u_bank.u_hash_ram.u_collar.stage[0][2]$_SDFF_PP0_/QN
+    hold_branch10238/Y, hold_branch10236/Y, hold_branch10234/Y (BUFx2_ASAP7_75t_R)
+    _053685_/Y (AO21x1_ASAP7_75t_L), _053686_/Y (OAI21x1_ASAP7_75t_SL)
+    u_lookup.u_banks.bank[4].u_bank.u_hash_ram.u_ram/addr_in[2]     slack 18.4 ps
+
+Only these two paths were read in full; the other address pins were read as end slacks (at SS
++33.8 ps and more, at FF +18.6 ps and more).

@@ -58,8 +58,9 @@ the early sign-off. The CI of the previous landing (08f6346) passed in 1,078 s.
 Closed: every target below, the goals of release 1.1, the three defects of release 1.2, the
 lookup goal measured in the specification's window near three quarters full, DR-12, the
 findings E-1 to E-11 and R6-1 to R6-6 of `doc/design_review.rst`, the skew within each clock
-tree (18.7 ps at most at SS against the tree builder's 20 ps aim), and the flow's hold repair,
-which now reads every path end of a session.
+tree (18.7 ps at most at SS against the tree builder's 20 ps aim), the flow's hold repair,
+which now reads every path end of a session, and the hash bank address paths, whose worst setup
+path no longer ends in a hold cell (record `mended-rtl`).
 
 Open, and not checked (details in `doc/integration.rst` and the records):
 
@@ -86,9 +87,6 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   cannot split, so a settle window that is too short is caught only sometimes. In the runs of
   seed 1 every `tck` edge falls on a `clk` edge.
 - The ID register still reads revision 2, so software cannot tell release 1.3 from 1.2 by it.
-- Whether the worst path into a hash bank's address still ends in a hold cell behind the merge
-  with the bank's sweep row, as in bank 3 of release 1.1's layout, was not looked at on this
-  layout.
 - The interface document now states behaviours that a verifier had to guess, some of which a
   user may not expect: `STATUS.BACKEND_BUSY` has two one-cycle gaps within a chunk, so a status
   copy can show both busy bits 0 mid-chunk; `ERROR` can show a chunk's error one status copy
