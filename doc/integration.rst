@@ -8,13 +8,12 @@ south. This guide tells you how to place and connect a copy, what it needs from 
 what the hand-off views hold. What the ports and registers do is specified in the Bacolod-SRU
 interface document, and the design itself in the Bacolod-SRU specification.
 
-This guide describes release 1.3. Its figures come from the whole sign-off run of record
-``mended-rtl`` at the inputs of commit 3680e31, ``make signoff SIGNOFF_FLAGS=--record``: the
-flow from the RTL to the GDS, the sign-off command, the project's own checks
-(``make checks clock-report``) and the hand-off views with their read-back. The sign-off
-command passed (SIGNOFF PASS, 29 checks passed), and so did the project's checks, but the
-read-back of the views failed in one mode and corner (section Hand-off views), so release 1.3
-is not signed off.
+This guide describes release 1.3, which is signed off. Its figures come from the release run
+in a fresh clone of commit 5061f8d (record ``release-1.3``), ``make signoff
+SIGNOFF_FLAGS=--release``: the flow from the RTL to the GDS, the sign-off command with the
+release bars, the project's own checks (``make checks clock-report``) and the hand-off views
+with their read-back. All of them passed (SIGNOFF PASS, 30 checks passed), and every figure
+equalled that of the whole run of record ``mended-rtl``.
 
 What changed in release 1.3
 ---------------------------
@@ -185,7 +184,7 @@ The three clocks are asynchronous to each other, and every crossing between them
 the block. Each enters on the west edge. ``clk`` then runs on an unloaded spine to the centre
 of the strip and a balanced tree to the eight slices.
 
-.. list-table:: Clock arrival at the block's registers (``make views`` in the whole sign-off run)
+.. list-table:: Clock arrival at the block's registers (``make views`` in the release run)
    :header-rows: 1
    :widths: 10 14 14 16 14 16
 
@@ -449,7 +448,7 @@ The block has eight chains, stitched by location, which hold 17,889 of its 17,99
 Chain 6 has an odd number of inversions, so it shifts out the complement of the bits shifted
 in. The other chains do not invert.
 
-.. list-table:: Chains of release 1.3 (``make check-scan`` in the whole sign-off run)
+.. list-table:: Chains of release 1.3 (``make check-scan`` in the release run)
    :header-rows: 1
    :widths: 16 26 14 14
 
@@ -539,7 +538,7 @@ block was held to 2.4% at the simulated power, which is the same limit. That is 
 share alone. The drops of the levels add, so the chip's drop from the package to the block's
 bumps comes on top, and the chip's IR budget must leave the block its 3%.
 
-.. list-table:: Power on the power-virus window at TT (whole sign-off run, estimates)
+.. list-table:: Power on the power-virus window at TT (release run, estimates)
    :header-rows: 1
    :widths: 56 22 22
 
@@ -574,7 +573,7 @@ Release 1.2 drew 23.9 mW in its standard cells and 79.9 mW a copy, and release 1
 27.1 mW and 83.1 mW. The files ``power-breakdown-1.0.txt`` to ``power-breakdown-1.3.txt`` under
 ``runs/`` give the parts of each release by kind of cell.
 
-.. list-table:: Static drop at the sign-off figure (whole sign-off run)
+.. list-table:: Static drop at the sign-off figure (release run)
    :header-rows: 1
    :widths: 50 50
 
@@ -608,7 +607,7 @@ not drawn again for release 1.3, whose grid and bumps are those of release 1.2.
    :width: 100%
 
 SLVT cells make up 2.4% of the final cells, against at most 25%, which keeps the leakage of
-sixteen copies down (``make check-vt-layout`` in the whole sign-off run). The flow's last
+sixteen copies down (``make check-vt-layout`` in the release run). The flow's last
 stage moves every cell with setup slack to spare to a higher threshold. The standard cells of a
 copy leak 0.054 mW, 0.9 mW for sixteen (0.264 mW in release 1.0). The sign-off figure holds
 1.859 mW of leakage, 1.805 mW of it in the SRAM Liberty views.
@@ -684,7 +683,7 @@ whose fast functional constraints are the slow corner's, whose fast shift constr
 ``scan_en`` on its port again, and whose abstract lacks ``scan_out[7]``, and passes only when
 all three faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (views of record ``views-clock-gates``)
+.. list-table:: Read-back against sign-off, worst slack in ps (release run)
    :header-rows: 1
    :widths: 10 10 14 14 14 14 24
 
@@ -746,15 +745,13 @@ and record ``views-clock-gates`` gives the change.
 What was not checked
 --------------------
 
-- Release 1.3 has had no release run. Its figures come from the whole sign-off run with the
-  record option, which compares no figure with a record, in the project's own build folder.
 - The SRAMs have typical timing views only, derated by 10% at both corners, and their power is
   the stated full-rate figure, so every power and IR figure is an estimate. The GDS holds no
   layout of them.
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.
-- The DRC deck of the kit ran on 94 of the die's 470 windows in the whole run.
+- The DRC deck of the kit ran on 94 of the die's 470 windows in the release run.
 - No bench run aims a ``CLEAR`` at the cycle in which a counter's low half wraps. A property
   proof on the counters (``make check-perf-clear``) covers that cycle instead.
 - The tests of the three mends run in zero-delay simulation, which cannot split the status bits
@@ -766,4 +763,4 @@ What was not checked
   -9.8 and -4.7 ps on inputs. The sharp-edge offset of the clock pins was not measured again
   (section Input hold).
 - Two of the 30 mutants drawn over all modules and three of the 20 in control logic survive the
-  testbench (whole sign-off run), within the bars of 85% and 70%.
+  testbench (release run), within the bars of 85% and 70%.

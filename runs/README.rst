@@ -350,3 +350,13 @@ both in picoseconds. Area is the synthesized or placed standard-cell area withou
      - 0
      - 64,496
      - 11,409
+   * - ``release-1.3``
+     - 5061f8d, fresh clone
+     - release (PASS, record equal); checks and views PASS
+     - +24.4
+     - 0
+     - +8.1
+     - 0 edges
+     - 0
+     - 64,496
+     - 11,409

@@ -1,0 +1,100 @@
+Release 1.3
+===========
+
+Release 1.3 is the RTL of record ``mended-rtl`` laid out by the flow, with the hand-off
+constraints of record ``views-clock-gates``. The release run built it in a fresh clone of commit
+5061f8d; the commits after it change documents and records only. Before the run the locked
+files were compared with their source, and nothing had changed.
+
+The release run
+---------------
+
+The clone's build folder was a link to an empty folder outside the checkout, so every stage ran
+from the RTL. The flow ran at its default of 8 threads, at which record ``mended-rtl`` was
+built, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12`` ran from 18:16 to 19:43:
+
+1. The flow from the RTL to the GDS took 13 minutes.
+2. The sign-off command with the release bars took 40 minutes.
+3. ``make checks clock-report`` and ``make views check-views check-views-fault`` took 35
+   minutes.
+
+Verdict
+-------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 326 s
+    PASS  lvs          7 of 7 items passed, 463 s
+    PASS  bench        17 of 17 items passed, 538 s
+    PASS  slack        63 of 63 items passed, 997 s
+    PASS  gatesim      24 of 24 items passed, 1966 s
+    PASS  drc          3 of 3 items passed, 2011 s
+    PASS  mutants      2 of 2 items passed, 2276 s
+    PASS  ir           2 of 2 items passed, 2343 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 58 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sru: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` compared the run's figures with those of record ``mended-rtl`` in
+``runs/signoff.csv`` and found all 23 equal. ``signoff/pending`` is empty. Antenna has no rules
+in the kit, no view is listed for ``rebuilt``, no macro is a hardened block for ``levels``, and
+the configuration freezes nothing for ``frozen``.
+
+The project's checks passed: scan shift on 8 of 8 chains with 17,889 flops, the four-state
+reset with seeds 1 to 3, the Vt share (SLVT 2.4% placed), the floorplan, the allocator round trip
+at 125.8 ps, the proofs of the counter clear and the frozen view, and each of their faults. The
+clock report passed::
+
+    [clock] pass slow: slice taps 272.5 to 284.5 ps, spread 12.0 ps (limit 20.0)
+    [clock] pass slow: 622 port registers 460.0 to 514.8 ps, furthest 41.2 ps from the mean (limit 50.0) at u_lookup.u_lanes.u_edge_input.perf_stall$_SDFF_PP0_/CLK
+    [clock] PASS
+
+The read-back of the views passed in all twelve mode and corner pairs, and
+``make check-views-fault`` refused all three damaged views::
+
+    [views] pass shift slow: no clock gate is closed by a case value
+    [views] pass shift slow hold +16.4 ps, sign-off +16.4 ps, off +0.0 ps (limit 10)
+    [views] pass mbist fast setup +249.1 ps, sign-off +251.5 ps, off -2.4 ps (limit 10)
+    [views] PASS
+    PASS: the read-back refused all three damaged views
+
+Repeatability
+-------------
+
+The DEF, the final netlist and the GDS came out byte for byte equal to those of the project's
+own build, from which record ``mended-rtl`` was made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - sha256, both builds
+   * - ``sru.def``
+     - ``78cc4932a94a37b5f83eed344b37b6ee3137330c315de763aa6c97e73654bd34``
+   * - ``sru.v``
+     - ``99bcbb8cfb3cde5030ac5fa13ebae6697dc7a0b7fb573c6f379673311b9b1ec0``
+   * - ``sru.gds``
+     - ``b6570880627dfe9daa2359abd15d2f261b3dbf84f4a007c64101ed4c3f4d115f``
+
+So did the LEF, both Liberty models and four of the six constraints files. The other two
+(``func`` and ``shift`` at the slow corner) hold the same commands, but the timer wrote the
+derates of two SRAM cells in another order. The SPEF files differ only in their date line.
+
+Figures
+-------
+
+Every figure of the release run equals that of record ``mended-rtl``: setup at SS +24.4 ps in
+``func``, +40.6 ps in ``mbist`` and +49.2 ps in ``shift``, hold at FF +8.1 ps, port registers
+within 40.4 ps of the mean arrival, clock-pin slew 34.7 ps at TT, standard-cell power 24.245 mW
+on the virus window and leakage 1.859 mW at TT (estimates), static drop 1.97% at most
+(estimate), 64,496 placed cells with 11,409 um2 of standard-cell area, mutants 93.3% and 85.0%,
+and 1.559 IDs a cycle in the lookup window near three quarters full.
+
+Not checked
+-----------
+
+The CI of the landing commit is not part of this run. The views are written and read back at SS
+and FF only, in OpenROAD's timer only. Power and IR drop remain estimates, as the README lists.

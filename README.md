@@ -13,47 +13,48 @@ through an IEEE 1149.1 TAP with memory BIST and eight scan chains.
 CSR memories in the lower row, lanes to the north, back end to the south, clock, APB and TAP
 in the west block.*
 
-**Release 1.3** is this commit's design. The sign-off command passes, and so do the project's
-own checks and the read-back of the hand-off views; no release run in a fresh clone has been
-made yet (Status). It mends three
-defects of release 1.2: a BIST request let chunks start for about a microsecond, the core could
-take at power-up a configuration that the APB side never sent, and a core reset could tear the
-BIST status that the TAP captures (record `runs/release-1.2-defects.rst`). Each has a test in
-the testbench that fails on the RTL of release 1.2. The RTL changes touch both clock domains, so
-the design was laid out again by the flow from the RTL (record `runs/mended-rtl.rst`), and the
-pins moved along their edges. The RTL and testbench of release 1.2, until then patches in `eco/`,
-are now `rtl/` and `tb/`. The functional ECO of release 1.2 (`eco/`) is no longer part of the
-build or of CI; its make include, scripts and patches run at commit 08f6346.
-`doc/integration.rst` is the guide for the chip team. Release 1.2, signed off, can still be built
-from commit 58c764a (`runs/release-1.2.rst`), release 1.1 from commit 1a31af4 and release 1.0
-from commit 76061a4.
+**Release 1.3** is this commit's design, signed off by its release run in a fresh clone of
+commit 5061f8d (record `runs/release-1.3.rst`). It mends three defects of release 1.2: a BIST
+request let chunks start for about a microsecond, the core could take at power-up a
+configuration that the APB side never sent, and a core reset could tear the BIST status that the
+TAP captures (record `runs/release-1.2-defects.rst`). Each has a test in the testbench that
+fails on the RTL of release 1.2. The RTL changes touch both clock domains, so the design was
+laid out again by the flow from the RTL (record `runs/mended-rtl.rst`), and the pins moved along
+their edges. The RTL and testbench of release 1.2, until then patches in `eco/`, are now `rtl/`
+and `tb/`. The functional ECO of release 1.2 (`eco/`) is no longer part of the build or of CI;
+its make include, scripts and patches run at commit 08f6346. `doc/integration.rst` is the guide
+for the chip team. Release 1.2, signed off, can still be built from commit 58c764a
+(`runs/release-1.2.rst`), release 1.1 from commit 1a31af4 and release 1.0 from commit 76061a4.
 
 ## Status
 
-The whole run with `--record` in the project's build folder on
-the inputs of commit 3680e31 (`make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`, flow at 8 threads) ended **SIGNOFF PASS**: 29
-checks passed, among them equiv, rtl, crossings, bench, gatesim, mutants, slack, drc, lvs, ir and
-the six goals (lookup throughput, outline, the power goals of release 1.1 and +20 ps of setup in
-func and mbist); frozen, antenna, rebuilt and levels had nothing to judge, and record was being
-written. `make checks clock-report` passed: scan shift on 8 of 8 chains with 17,889 flops,
-four-state reset, Vt share (SLVT 2.4%), floorplan, the allocator round trip at 125.8 ps
+Release 1.3 is signed off. Its release run in a fresh clone of commit 5061f8d, with an empty
+build folder and the flow at 8 threads (`make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=12`, 87 minutes), ended **SIGNOFF PASS**: 30 checks passed, among them equiv,
+rtl, crossings, bench, gatesim, mutants, slack, drc, lvs, ir, the six goals (lookup throughput,
+outline, the power goals of release 1.1 and +20 ps of setup in func and mbist) and record, which
+found all 23 figures equal to those of record `mended-rtl`; frozen, antenna, rebuilt and levels
+had nothing to judge. The DEF, netlist and GDS were byte for byte those of the project's own
+build. `make checks clock-report` passed in the clone: scan shift on 8 of 8 chains with 17,889
+flops, four-state reset, Vt share (SLVT 2.4%), floorplan, the allocator round trip at 125.8 ps
 against the 100 ps of DR-12, the proofs of the counter clear and the frozen view, the clock
-tree, and each of their faults. The hand-off views of that run failed their read-back in shift
-at SS (hold +32.8 ps against the sign-off run's +16.4 ps): OpenROAD's timer passes no clock edge
-through a clock gate whose enable a case value holds at 1, so the registers behind the 531 gates
-went untimed. The views now carry such case values on the pins they reach and leave the gates'
-enables free (record `runs/views-clock-gates.rst`), and `make views check-views
-check-views-fault` on the same layout passed: all twelve mode and corner pairs within 2.4 ps of
-sign-off, and all three damaged views refused. `signoff/pending` is empty. No release run in a
-fresh clone was made.
+tree, and each of their faults. `make views check-views check-views-fault` passed: all twelve
+mode and corner pairs within 2.4 ps of sign-off, and all three damaged views refused.
+`signoff/pending` is empty.
+
+The views of record `mended-rtl` had failed their read-back in shift at SS (hold +32.8 ps
+against sign-off's +16.4 ps): OpenROAD's timer passes no clock edge through a clock gate whose
+enable a case value holds at 1, so the registers behind the 531 gates went untimed. The
+hand-off constraints now carry such case values on the pins they reach and leave the gates'
+enables free (record `runs/views-clock-gates.rst`); sign-off's own constraints are unchanged.
+
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
 The test command `make ci` (`.ci/run`) passed in 16 minutes in a fresh clone of commit e5b5a17
 with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
 coverage, the flow through placement with its checks, equivalence of the placed netlist and
-the early sign-off. The CI of the previous landing (08f6346) passed in 1,078 s.
+the early sign-off. The CI of the previous landing (8b3202a) passed in 939 s.
 
 Closed: every target below, the goals of release 1.1, the three defects of release 1.2, the
 lookup goal measured in the specification's window near three quarters full, DR-12, the
@@ -77,7 +78,7 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   proof on the counters covers that cycle (`make check-perf-clear`, E-2).
 - The figures of the tree attempts in `runs/power-recovery.rst` rest on a script that was not
   kept, and cannot be repeated (R6-2).
-- The kit's DRC deck ran on 94 of the die's 470 windows in the whole run.
+- The kit's DRC deck ran on 94 of the die's 470 windows in the release run.
 - Two of the 30 mutants over all modules and three of the 20 in control logic survive, within
   the bars (93.3% and 85.0%). Four are argued unobservable at the ports from the RTL
   (`runs/mutant-survivors.rst`); the fifth lies in the freeze logic and is caught by
@@ -98,29 +99,31 @@ Open, and not checked (details in `doc/integration.rst` and the records):
 - The pins moved along their edges with the new layout; take their places from this release's
   abstract.
 
-The figures of release 1.3 come from the whole run of record `mended-rtl` at the inputs of
-commit 3680e31; those of release 1.2 from its release run at commit 58c764a.
+The figures of release 1.3 come from its release run at commit 5061f8d, equal to those of the
+whole run of record `mended-rtl` at the inputs of commit 3680e31; those of release 1.2 from its
+release run at commit 58c764a.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +24.4 ps func, +40.6 ps mbist (goal +20) | +36.6 ps | `mended-rtl` |
-| Hold | at FF, 8 ps | +8.1 ps | +8.8 ps | `mended-rtl` |
-| Modes func, shift, mbist | closed | all closed at SS, TT and FF | all closed | `mended-rtl` |
-| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 40.4 ps of the mean arrival at SS | met; 39.2 ps | `mended-rtl` |
-| Standard-cell power, virus window (goal) | at most 24.4 mW | 24.25 mW, estimate | 23.93 mW | `mended-rtl` (goals) |
-| Leakage at TT (goal) | at most 1.99 mW | 1.859 mW, estimate | 1.855 mW | `mended-rtl` (goals) |
-| Power of one copy, SRAMs at the stated figures | | 80.2 mW (sign-off figure 130.9 mW), estimate | 79.9 mW (130.6 mW) | `mended-rtl` |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.78% VDD, 1.97% VSS at 1x (2.22%, 2.46% at 1.25x), estimate | 1.77%, 1.96% | `mended-rtl` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | +24.4 ps func, +40.6 ps mbist (goal +20) | +36.6 ps | `release-1.3` |
+| Hold | at FF, 8 ps | +8.1 ps | +8.8 ps | `release-1.3` |
+| Modes func, shift, mbist | closed | all closed at SS, TT and FF | all closed | `release-1.3` |
+| Port budgets | 400 ps in, 500 ps out, APB 4.5 ns, TAP 16 ns | met; port registers within 40.4 ps of the mean arrival at SS | met; 39.2 ps | `release-1.3` |
+| Standard-cell power, virus window (goal) | at most 24.4 mW | 24.25 mW, estimate | 23.93 mW | `release-1.3` (goals) |
+| Leakage at TT (goal) | at most 1.99 mW | 1.859 mW, estimate | 1.855 mW | `release-1.3` (goals) |
+| Power of one copy, SRAMs at the stated figures | | 80.2 mW (sign-off figure 130.9 mW), estimate | 79.9 mW (130.6 mW) | `release-1.3` |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at 1x) | 1.78% VDD, 1.97% VSS at 1x (2.22%, 2.46% at 1.25x), estimate | 1.77%, 1.96% | `release-1.3` |
 | SLVT share | at most 25% of cells | 2.4% | 2.2% | `make check-vt-layout` |
-| Clock-pin slew at TT | at most 60 ps | 34.7 ps | 32.0 ps | `mended-rtl` |
+| Clock-pin slew at TT | at most 60 ps | 34.7 ps | 32.0 ps | `release-1.3` |
 | Lookup throughput | 1.5 IDs a cycle, random IDs, 3/4 full | 1.559 in the window near 3/4 full, mean of 40 chunks (1.866 over whole chunks) | 1.908 over one chunk | bench `throughput` |
 | Counter freeze | `PERF_FROZEN` within 32 `pclk` cycles | at most 17 cycles in the bench's runs (notes of `apb`, `resets`, `random`) | at most 17 cycles | bench `apb`, `resets`, `random` |
 | BIST request | no chunk starts after Update-DR's synchronizer delay | third `clk` edge at the latest | about 1,025 cycles | bench `bist_abort` |
-| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | the same | `mended-rtl` |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | the same | `mended-rtl` |
-| Coverage | 90% lines and branches | 98.7%, 97.2% | 97.7%, 96.7% | `mended-rtl` |
-| DRC, LVS, routing | clean | clean | clean | `mended-rtl` |
-| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | 4 of 4 | `mended-rtl` (faults) |
+| Outline | frozen at RTL freeze | die 463.212 x 94.230 um, 43,648 um2 | the same | `release-1.3` |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 85.0% | the same | `release-1.3` |
+| Coverage | 90% lines and branches | 98.7%, 97.2% | 97.7%, 96.7% | `release-1.3` |
+| DRC, LVS, routing | clean | clean | clean | `release-1.3` |
+| Own checks in sign-off | each fails on its bad input | 4 of 4 faults caught | 4 of 4 | `release-1.3` (faults) |
+| Hand-off views read back | project's check: slack within 10 ps of sign-off, 3 modes at SS and FF | within 2.4 ps, no clock gate closed | within 0.7 ps | `release-1.3` (`make check-views`) |
 
 ## Using the repository
 
