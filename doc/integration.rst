@@ -751,7 +751,8 @@ What was not checked
 - The IR figures are static and hold only at the bump phase above.
 - The timing models cover the functional mode alone. Scan capture is not a signed-off mode,
   and shift is timed only at 10 ns.
-- The DRC deck of the kit ran on 94 of the die's 470 windows in the release run.
+- The DRC deck of the kit ran on 94 of the die's 470 windows in the release run, and on 229
+  distinct windows with three more draws, all clean. The other 241 were not checked.
 - No bench run aims a ``CLEAR`` at the cycle in which a counter's low half wraps. A property
   proof on the counters (``make check-perf-clear``) covers that cycle instead.
 - The tests of the three mends run in zero-delay simulation, which cannot split the status bits

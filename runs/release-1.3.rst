@@ -93,6 +93,20 @@ on the virus window and leakage 1.859 mW at TT (estimates), static drop 1.97% at
 (estimate), 64,496 placed cells with 11,409 um2 of standard-cell area, mutants 93.3% and 85.0%,
 and 1.559 IDs a cycle in the lookup window near three quarters full.
 
+Other DRC windows
+-----------------
+
+The sign-off command runs the kit's DRC deck on 94 of the die's 470 windows, drawn by its seed.
+After the release run, ``signoff run signoff/sru.toml --only drc --seed N`` ran on the same GDS
+in the project's build folder with seeds 2, 3 and 4, each in its own output folder::
+
+    PASS  drc          3 of 3 items passed, 903 s
+            note: the deck ran on 94 of the die's 470 windows; --seed draws others
+
+All three passed with no violation, as did the release run's draw. Counted by the centre of each
+window's layout, the four draws covered 229 distinct windows of the 470. The other 241 were not
+checked.
+
 Not checked
 -----------
 

@@ -78,7 +78,9 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   proof on the counters covers that cycle (`make check-perf-clear`, E-2).
 - The figures of the tree attempts in `runs/power-recovery.rst` rest on a script that was not
   kept, and cannot be repeated (R6-2).
-- The kit's DRC deck ran on 94 of the die's 470 windows in the release run.
+- The kit's DRC deck ran on 94 of the die's 470 windows in the release run, and three more
+  draws (seeds 2 to 4) brought it to 229 distinct windows, all clean; the other 241 were not
+  checked.
 - Two of the 30 mutants over all modules and three of the 20 in control logic survive, within
   the bars (93.3% and 85.0%). Four are argued unobservable at the ports from the RTL
   (`runs/mutant-survivors.rst`); the fifth lies in the freeze logic and is caught by
