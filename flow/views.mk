@@ -4,14 +4,19 @@
 # The parasitics and the abstract come from the sign-off DEF, and the
 # constraints of each mode and the timing models from the final netlist with
 # those parasitics, each corner in a session of its own.
-VIEW_CORNERS   = slow fast
+VIEW_CORNERS   = slow typ fast
 VIEW_MODES     = func shift mbist
 VIEW_DEF       = $(FINAL_DIR)/$(DESIGN_NAME).def
 VIEW_NETLIST   = $(FINAL_DIR)/$(DESIGN_NAME).v
 VIEW_INPUTS    = flow/views_setup.tcl flow/common.tcl flow/views.mk $(VIEW_DEF) $(VIEW_NETLIST) $(COMMON_INPUTS)
 VIEW_SETTINGS  = $(foreach v,DESIGN_NAME VIEW_CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES \
-                   BC_NLDM_LIB_FILES WC_MACRO_LIB_FILES BC_MACRO_LIB_FILES SET_RC_TCL EXTRACTION_RULES,$(v)=$($(v)))
+                   TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES WC_MACRO_LIB_FILES TC_MACRO_LIB_FILES BC_MACRO_LIB_FILES \
+                   SET_RC_TCL EXTRACTION_RULES,$(v)=$($(v)))
 export VIEW_CORNERS
+
+# Typical corner of the views, which the flow itself never reads
+export TC_NLDM_LIB_FILES  = $(call lib_files,TT)
+export TC_MACRO_LIB_FILES = $(WC_MACRO_LIB_FILES)
 
 # Run one view session and print its figures
 # $(1) script, $(2) log name, $(3) settings

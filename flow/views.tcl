@@ -13,7 +13,7 @@ read_final_layout
 source $::env(SET_RC_TCL)
 
 # Extract and write the parasitics
-# The kit has one set of extraction rules, so both corners get the same
+# The kit has one set of extraction rules, so every corner gets the same
 # resistance and capacitance.
 file mkdir $::env(FINAL_DIR)
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)

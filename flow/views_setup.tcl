@@ -8,6 +8,9 @@ proc read_corner_libraries {corner} {
     slow {
       set libs [concat $::env(WC_NLDM_LIB_FILES) $::env(WC_MACRO_LIB_FILES)]
     }
+    typ {
+      set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(TC_MACRO_LIB_FILES)]
+    }
     fast {
       set libs [concat $::env(BC_NLDM_LIB_FILES) $::env(BC_MACRO_LIB_FILES)]
     }

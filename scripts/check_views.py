@@ -8,7 +8,7 @@ import sys
 
 import klayout.db as db
 
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--results", required=True)
