@@ -233,7 +233,8 @@ Input hold
 ~~~~~~~~~~
 
 The timing models give every timed input a hold arc against the rising edge of its clock at
-the block's clock pin (``hold_rising`` in ``sru_slow.lib`` and ``sru_fast.lib``). The table
+the block's clock pin (``hold_rising`` in ``sru_slow.lib``, ``sru_typ.lib`` and
+``sru_fast.lib``). The table
 takes the latest arc of each group of inputs and subtracts the mean clock arrival given under
 Clocks. A negative figure is the time by which the input may change before that mean arrival.
 ``make input-hold`` prints the table from the views in ``build/final``, and ``VIEW_DIR`` names
@@ -241,63 +242,77 @@ another folder of views.
 
 .. list-table:: Hold beyond the mean clock arrival, from the hold arcs of the release 1.3 models
    :header-rows: 1
-   :widths: 40 12 24 24
+   :widths: 34 12 18 18 18
 
    * - Inputs
      - Clock
      - SS (ps)
+     - TT (ps)
      - FF (ps)
    * - ``s_edge_tdata``
      - ``clk``
      - -114.0
+     - -77.3
      - -59.5
    * - ``s_edge_tkeep``
      - ``clk``
      - -108.4
+     - -78.3
      - -59.3
    * - ``s_edge_tvalid``
      - ``clk``
      - -181.2
+     - -127.4
      - -95.9
    * - ``s_edge_tlast``
      - ``clk``
      - -193.2
+     - -135.2
      - -99.6
    * - ``m_node_tready``
      - ``clk``
      - -156.1
+     - -102.8
      - -74.7
    * - ``m_csr_tready``
      - ``clk``
      - -157.3
+     - -101.8
      - -72.4
    * - ``apb_paddr``
      - ``pclk``
      - -129.8
+     - -88.7
      - -63.9
    * - ``apb_pwdata``
      - ``pclk``
      - -78.3
+     - -54.0
      - -39.5
    * - ``apb_psel``
      - ``pclk``
      - -99.6
+     - -66.9
      - -47.0
    * - ``apb_penable``
      - ``pclk``
      - -238.9
+     - -156.3
      - -110.4
    * - ``apb_pwrite``
      - ``pclk``
      - -150.9
+     - -99.8
      - -71.7
    * - ``tms``
      - ``tck``
      - -255.0
+     - -166.2
      - -112.9
    * - ``tdi``
      - ``tck``
      - -188.9
+     - -123.4
      - -83.2
 
 The arcs are nominal. They hold neither the 5% on-chip variation nor the 8 ps hold
@@ -641,14 +656,15 @@ session.
    * - ``sru.v``
      - Final netlist with the scan chains, the clock tree and the tie cells. Fill, decap and
        tap cells are left out.
-   * - ``sru_slow.lib``, ``sru_fast.lib``
-     - Timing models at SS and FF in the functional mode, each written in a session with only
-       its own corner loaded and without the port drivers
-   * - ``sru_slow.spef``, ``sru_fast.spef``
-     - Parasitics. The kit has one set of extraction rules, so both files hold the same values.
+   * - ``sru_slow.lib``, ``sru_typ.lib``, ``sru_fast.lib``
+     - Timing models at SS, TT and FF in the functional mode, each written in a session with
+       only its own corner loaded and without the port drivers
+   * - ``sru_slow.spef``, ``sru_typ.spef``, ``sru_fast.spef``
+     - Parasitics. The kit has one set of extraction rules, so the three files hold the same
+       values.
    * - ``sru_MODE_CORNER.sdc``
      - Constraints of each mode (``func``, ``shift``, ``mbist``) at each corner (``slow``,
-       ``fast``)
+       ``typ``, ``fast``)
 
 Each constraints file reads alone in any timer. It sources nothing, and its port delays and
 case settings are plain numbers. A port delay counts from the clock edge at the clock port and
@@ -683,7 +699,7 @@ whose fast functional constraints are the slow corner's, whose fast shift constr
 ``scan_en`` on its port again, and whose abstract lacks ``scan_out[7]``, and passes only when
 all three faults are refused.
 
-.. list-table:: Read-back against sign-off, worst slack in ps (release run)
+.. list-table:: Read-back against sign-off, worst slack in ps (release run, TT after it)
    :header-rows: 1
    :widths: 10 10 14 14 14 14 24
 
@@ -702,6 +718,13 @@ all three faults are refused.
      - +16.4
      - pass
    * - func
+     - TT
+     - +180.8
+     - +180.8
+     - +13.5
+     - +13.5
+     - pass
+   * - func
      - FF
      - +251.5
      - +251.5
@@ -714,6 +737,13 @@ all three faults are refused.
      - +49.2
      - +16.4
      - +16.4
+     - pass
+   * - shift
+     - TT
+     - +303.7
+     - +303.7
+     - +13.5
+     - +13.5
      - pass
    * - shift
      - FF
@@ -728,6 +758,13 @@ all three faults are refused.
      - +40.6
      - +16.4
      - +16.4
+     - pass
+   * - mbist
+     - TT
+     - +182.6
+     - +180.8
+     - +13.5
+     - +13.5
      - pass
    * - mbist
      - FF
@@ -738,7 +775,8 @@ all three faults are refused.
      - pass
 
 Every check of the read-back passed on the views of release 1.3, and every mode and corner
-matched sign-off within 2.4 ps. The views written before the case values were moved (record
+matched sign-off within 2.4 ps. The release run wrote and read back the SS and FF views; the
+TT views were added afterwards and read back on the same layout (record ``release-1.3``). The views written before the case values were moved (record
 ``mended-rtl``) read hold in ``shift`` at SS 16.5 ps off sign-off, with 531 clock gates closed,
 and record ``views-clock-gates`` gives the change.
 

@@ -93,6 +93,27 @@ on the virus window and leakage 1.859 mW at TT (estimates), static drop 1.97% at
 (estimate), 64,496 placed cells with 11,409 um2 of standard-cell area, mutants 93.3% and 85.0%,
 and 1.559 IDs a cycle in the lookup window near three quarters full.
 
+Typical-corner views
+--------------------
+
+The release run wrote and read back the views at SS and FF. The views now have a TT corner as
+well (``sru_typ.lib``, ``sru_typ.spef`` and ``sru_MODE_typ.sdc``). ``make views check-views
+check-views-fault input-hold`` in the project's build folder, on the same layout, rewrote all
+views and read them back; the SS and FF figures were those of the release run, and TT
+matched sign-off::
+
+    [views] pass sru_typ.lib: arcs on 724 pins, none missing
+    [views] pass func typ setup +180.8 ps, sign-off +180.8 ps, off +0.0 ps (limit 10)
+    [views] pass func typ hold +13.5 ps, sign-off +13.5 ps, off +0.0 ps (limit 10)
+    [views] pass shift typ setup +303.7 ps, sign-off +303.7 ps, off +0.0 ps (limit 10)
+    [views] pass shift typ hold +13.5 ps, sign-off +13.5 ps, off +0.0 ps (limit 10)
+    [views] pass mbist typ setup +182.6 ps, sign-off +180.8 ps, off +1.8 ps (limit 10)
+    [views] pass mbist typ hold +13.5 ps, sign-off +13.5 ps, off +0.0 ps (limit 10)
+    [views] PASS
+    PASS: the read-back refused all three damaged views
+
+The input hold table of the integration notes gains the TT column from ``make input-hold``.
+
 Other DRC windows
 -----------------
 
@@ -110,5 +131,5 @@ checked.
 Not checked
 -----------
 
-The CI of the landing commit is not part of this run. The views are written and read back at SS
-and FF only, in OpenROAD's timer only. Power and IR drop remain estimates, as the README lists.
+The CI of the landing commit is not part of this run. The views are read back in OpenROAD's
+timer only, and the TT views were not part of the release run. Power and IR drop remain estimates, as the README lists.
