@@ -53,6 +53,10 @@ module sru_tb;
   localparam int BIST_CLOSE_EDGES = 3;
   localparam int STATUS_SETTLE_CYCLES = 1023;
 
+  // The input opens on the clk edge after the run sets done. A STATUS read that shows done
+  // ends at a pclk edge, so allow that edge and the next clk edge.
+  localparam int OPEN_AFTER_DONE_EDGES = 2;
+
   // A capture of MBIST_STATUS reads the status two tck cycles before Capture-DR, through the
   // two synchronizer stages
   localparam real STATUS_SAMPLE_LAG_NS = 80.0;
@@ -62,6 +66,12 @@ module sru_tb;
   localparam int THROUGHPUT_CHUNKS = 40;
   localparam int WINDOW_FIRST_NEW = 1434;
   localparam int WINDOW_LAST_NEW = 1536;
+
+  // Pair latency of a new ID in a quiet core, and the pacing of the beats that test it
+  localparam int PAIR_LATENCY = 8;
+  localparam int PACE_GAP = 16;
+  localparam int PACE_LONG_BEAT = 33;
+  localparam int PACE_LONG_GAP = 600;
 
   // Chain neighbours before and after this block
   localparam int CHAIN_BEFORE = 7;
@@ -332,6 +342,17 @@ module sru_tb;
   bit closed_open_accept;
   bit edge_in_chunk;
 
+  // Cycle of the first accepted beat and of the first pair of each ID, while watched
+  bit watch_on;
+  longint watch_clock;
+  longint watch_beat [logic [31:0]];
+  longint watch_sent [logic [31:0]];
+
+  // STATUS polled over a BIST run: the first read of BIST_BUSY 0 after a read of 1
+  bit bist_poll_on;
+  bit bist_poll_done;
+  realtime bist_idle_read_ns;
+
   // Random PERF_CTRL writes in the random run, from a generator of their own so that the
   // chunks of a seed stay the same
   bit random_ctrl_on;
@@ -380,6 +401,9 @@ module sru_tb;
     if (drive_pause)
       return 1'b0;
     if (beat >= chunk.beat_data.size())
+      return 1'b0;
+    if (beat > 0 && chunk.beat_gap[beat] > 0 &&
+        cycle - chunk.beat_cycle[beat-1] < longint'(chunk.beat_gap[beat]))
       return 1'b0;
     wait_pairs = chunk.beat_wait_pairs[beat];
     if (wait_pairs > 0) begin
@@ -672,6 +696,26 @@ module sru_tb;
           end
         end
       end
+    end
+  end
+
+  // First beat and first pair of every ID while the watch is on
+  always @(posedge clk) begin : pair_watch
+    logic [31:0] id;
+    watch_clock++;
+    if (watch_on && rst_n === 1'b1) begin
+      if (s_edge_tvalid === 1'b1 && s_edge_tready === 1'b1)
+        for (int position = 0; position < 8; position++) begin
+          id = s_edge_tdata[32*position +: 32];
+          if (s_edge_tkeep[8*(position/2)] === 1'b1 && !watch_beat.exists(id))
+            watch_beat[id] = watch_clock;
+        end
+      if (m_node_tvalid === 1'b1 && m_node_tready === 1'b1 && m_node_tlast === 1'b0)
+        for (int f = 0; f < 4; f++) begin
+          id = m_node_tdata[64*f +: 32];
+          if (m_node_tkeep[8*f] === 1'b1 && !watch_sent.exists(id))
+            watch_sent[id] = watch_clock;
+        end
     end
   end
 
@@ -1442,6 +1486,61 @@ module sru_tb;
                      bist_undone_ns - closed_open_ns));
   endfunction
 
+  // Poll STATUS from the request on. A copy is never newer than its read, so the first read of
+  // BIST_BUSY 0 after a 1 comes after the run has set done.
+  task automatic bist_busy_poll();
+    logic [31:0] data;
+    bit busy_seen;
+    busy_seen = 1'b0;
+    while (bist_poll_on) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[3] === 1'b1) begin
+        busy_seen = 1'b1;
+      end else if (busy_seen) begin
+        bist_idle_read_ns = $realtime;
+        break;
+      end
+    end
+    bist_poll_done = 1'b1;
+  endtask
+
+  task automatic opened_arm();
+    bist_poll_on = 1'b1;
+    bist_poll_done = 1'b0;
+    bist_idle_read_ns = 0.0;
+    fork
+      bist_busy_poll();
+    join_none
+  endtask
+
+  // The input must open on the clk edge after done, so by the next edge after that read
+  task automatic opened_judge(input string what);
+    for (int waited = 0; waited < 200 && !bist_poll_done; waited++)
+      @(posedge pclk);
+    bist_poll_on = 1'b0;
+    if (bist_idle_read_ns == 0.0)
+      fail($sformatf("%s: no STATUS read showed BIST_BUSY fall after the BIST request", what));
+    else if (closed_open_edge == 0)
+      fail($sformatf("%s: s_edge_tready never rose after STATUS showed the BIST run done", what));
+    else if (closed_open_ns > bist_idle_read_ns + OPEN_AFTER_DONE_EDGES * period_ns + 0.001)
+      fail($sformatf("%s: s_edge_tready rose %0.1f ns after a STATUS read showed the BIST run done, bound %0d clk edges",
+                     what, closed_open_ns - bist_idle_read_ns, OPEN_AFTER_DONE_EDGES));
+    else
+      note($sformatf("%s: s_edge_tready rose %0.1f ns before the first STATUS read that showed the BIST run done",
+                     what, bist_idle_read_ns - closed_open_ns));
+  endtask
+
+  // With the request still set after done, a chunk has run and the status must be the one of
+  // the finished run, with no new run started
+  task automatic no_new_run(input logic [17:0] finished, input string what);
+    logic [17:0] status;
+    mbist_status(status);
+    if (status !== finished)
+      fail($sformatf("%s: BIST status %s after a chunk with the request still set, expected %s of the finished run",
+                     what, status_text(status), status_text(finished)));
+    apb_expect(ADDR_STATUS, 32'h0, 32'h8, {what, ": STATUS.BIST_BUSY after a chunk with the request still set"});
+  endtask
+
   task automatic read_idcode(input string what);
     logic [63:0] captured;
     tap_data(64'h0, 32, captured);
@@ -2140,6 +2239,7 @@ module sru_tb;
     // Function returns while the request is still high
     chunk = random_chunk("after_bist", 300, 400);
     run_chunk(chunk, 20000);
+    no_new_run(status, "mbist");
 
     // Status holds after the request falls
     mbist_request(1'b0);
@@ -2286,6 +2386,197 @@ module sru_tb;
     chunk = random_chunk("after_tap", 100, 150);
     run_chunk(chunk, 20000);
     end join
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pair latency and lookup cycles
+
+  // Fresh ID with this home bank whose home slot is still free in the model
+  function automatic logic [31:0] id_on_free_home(int bank, sru_table_model table_model,
+                                                  ref bit taken [logic [31:0]]);
+    logic [31:0] id;
+    do
+      id = rand32();
+    while (taken.exists(id) || home_bank(id) != bank || table_model.probes_to_free(id) != 1);
+    taken[id] = 1'b1;
+    table_model.insert(id);
+    return id;
+  endfunction
+
+  // Plan one edge a beat. The first beat holds two new IDs in two banks, and each later beat
+  // one new ID beside one numbered before in another bank. Over the 64 later beats the new ID
+  // takes every position of the beat towards every home bank.
+  task automatic plan_paced(output logic [31:0] src [$], output logic [31:0] dst [$],
+                            output int edge_at [$], output logic [31:0] fresh [$]);
+    sru_table_model table_model;
+    bit taken [logic [31:0]];
+    logic [31:0] known [$];
+    logic [31:0] id;
+    logic [31:0] other;
+    int position;
+    int bank;
+    table_model = new();
+    table_model.clear();
+    src.delete();
+    dst.delete();
+    edge_at.delete();
+    fresh.delete();
+
+    // Start with two new IDs
+    id = id_on_free_home(0, table_model, taken);
+    other = id_on_free_home(5, table_model, taken);
+    src.push_back(id);
+    dst.push_back(other);
+    edge_at.push_back(0);
+    fresh.push_back(id);
+    fresh.push_back(other);
+    known.push_back(id);
+    known.push_back(other);
+
+    // Add one new ID a beat
+    for (int beat = 0; beat < 64; beat++) begin
+      position = beat % 8;
+      bank = (beat / 8 + 3 * position) % 8;
+      id = id_on_free_home(bank, table_model, taken);
+      do
+        other = known[rand_below(known.size())];
+      while (home_bank(other) == bank);
+      edge_at.push_back(position / 2);
+      src.push_back(position % 2 == 0 ? id : other);
+      dst.push_back(position % 2 == 0 ? other : id);
+      fresh.push_back(id);
+      known.push_back(id);
+    end
+  endtask
+
+  function automatic sru_chunk paced_chunk(string name, logic [31:0] src [$], logic [31:0] dst [$],
+                                           int edge_at [$], int gaps [$]);
+    sru_chunk chunk;
+    logic [31:0] beat_src [4];
+    logic [31:0] beat_dst [4];
+    chunk = new_chunk(name);
+    foreach (src[b]) begin
+      for (int e = 0; e < 4; e++) begin
+        beat_src[e] = e == edge_at[b] ? src[b] : 32'h0;
+        beat_dst[e] = e == edge_at[b] ? dst[b] : 32'h0;
+      end
+      chunk.add_beat(4'(1 << edge_at[b]), beat_src, beat_dst, b == src.size() - 1, 0);
+      chunk.set_gap(b, gaps[b]);
+    end
+    return chunk;
+  endfunction
+
+  // Judge the watched pairs of these new IDs against their edge beats
+  function automatic int judge_pair_latency(string what, logic [31:0] fresh [$], int low,
+                                            int high);
+    int late;
+    longint delay;
+    late = 0;
+    foreach (fresh[i]) begin
+      if (!watch_beat.exists(fresh[i]) || !watch_sent.exists(fresh[i])) begin
+        fail($sformatf("%s: new ID %h (home bank %0d) has no %s", what, fresh[i],
+                       home_bank(fresh[i]), watch_beat.exists(fresh[i]) ? "pair" : "edge beat"));
+        continue;
+      end
+      delay = watch_sent[fresh[i]] - watch_beat[fresh[i]];
+      if (delay > low)
+        late++;
+      if (delay < low || delay > high)
+        fail($sformatf("%s: pair of new ID %h (home bank %0d) sent %0d cycles after its edge beat was accepted, expected %0d%s",
+                       what, fresh[i], home_bank(fresh[i]), delay, low,
+                       high > low ? $sformatf(" to %0d", high) : ""));
+    end
+    return late;
+  endfunction
+
+  // Two chunks of the same edges, one with even gaps and one with longer, uneven pauses, so
+  // that every new ID meets a quiet core. PERF_CYCLES must span the input and end by the
+  // cycle after the last pair, and the two counts must differ by exactly the added pauses.
+  task automatic paced_lookup();
+    logic [31:0] src [$];
+    logic [31:0] dst [$];
+    int edge_at [$];
+    logic [31:0] fresh [$];
+    int gaps [$];
+    sru_chunk chunk;
+    logic [31:0] eight [8];
+    logic [31:0] beat_src [4];
+    logic [31:0] beat_dst [4];
+    logic [31:0] cycles [2];
+    longint span [2];
+    longint tail [2];
+    sru_table_model table_model;
+    bit taken [logic [31:0]];
+    int late;
+    note("apb: pair latency in a quiet core, and PERF_CYCLES over input pauses");
+    plan_paced(src, dst, edge_at, fresh);
+    watch_on = 1'b1;
+    for (int variant = 0; variant < 2; variant++) begin
+      gaps.delete();
+      foreach (src[b])
+        gaps.push_back(variant == 0 ? PACE_GAP : PACE_GAP + int'(rand_below(40)));
+      if (variant == 1)
+        gaps[PACE_LONG_BEAT] = PACE_LONG_GAP;
+      chunk = paced_chunk(variant == 0 ? "paced_even" : "paced_uneven", src, dst, edge_at, gaps);
+      watch_beat.delete();
+      watch_sent.delete();
+      clear_perf();
+      send_chunk(chunk);
+
+      // Read LOOKUP_BUSY inside the long pause
+      if (variant == 1) begin
+        for (int waited = 0; waited < 20000 && chunk.beat_cycle.size() < PACE_LONG_BEAT; waited++)
+          @(posedge clk);
+        wait_clk(PACE_LONG_GAP / 2);
+        apb_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.LOOKUP_BUSY in a pause of the input");
+      end
+      wait_checked(20000, chunk.name);
+      if (last_checked != chunk || chunk.beat_cycle.size() != src.size()) begin
+        fail($sformatf("%s: chunk not complete", chunk.name));
+        watch_on = 1'b0;
+        return;
+      end
+      late = judge_pair_latency(chunk.name, fresh, PAIR_LATENCY, PAIR_LATENCY);
+      wait_pclk(40);
+      apb_read(ADDR_PERF_CYCLES, cycles[variant]);
+      apb_expect(ADDR_PERF_IDS, 32'(2 * src.size()), 32'hFFFFFFFF, {chunk.name, ": PERF_IDS"});
+      span[variant] = chunk.last_beat_cycle - chunk.first_beat_cycle;
+      tail[variant] = longint'(cycles[variant]) - span[variant];
+      note($sformatf("%s: %0d beats over %0d cycles, PERF_CYCLES %0d, %0d pairs checked",
+                     chunk.name, src.size(), span[variant], cycles[variant], fresh.size()));
+      if (tail[variant] < 1 || tail[variant] > PAIR_LATENCY + 1)
+        fail($sformatf("%s: PERF_CYCLES %0d, expected from %0d to %0d for beats %0d cycles apart and the last result before its pair",
+                       chunk.name, cycles[variant], span[variant] + 1,
+                       span[variant] + PAIR_LATENCY + 1, span[variant]));
+    end
+    if (tail[1] != tail[0])
+      fail($sformatf("PERF_CYCLES %0d with pauses and %0d without, which differ by %0d, while the input spans differ by %0d",
+                     cycles[1], cycles[0], longint'(cycles[1]) - longint'(cycles[0]),
+                     span[1] - span[0]));
+
+    // Eight new IDs on eight free home banks in one beat, more than one node map beat holds
+    table_model = new();
+    table_model.clear();
+    for (int lane = 0; lane < 8; lane++)
+      eight[lane] = id_on_free_home(lane, table_model, taken);
+    for (int e = 0; e < 4; e++) begin
+      beat_src[e] = eight[2*e];
+      beat_dst[e] = eight[2*e+1];
+    end
+    chunk = new_chunk("eight_new_ids");
+    chunk.add_beat(4'hF, beat_src, beat_dst, 1'b1, 0);
+    watch_beat.delete();
+    watch_sent.delete();
+    run_chunk(chunk, 20000);
+    fresh.delete();
+    foreach (eight[i])
+      fresh.push_back(eight[i]);
+    late = judge_pair_latency(chunk.name, fresh, PAIR_LATENCY, PAIR_LATENCY + 1);
+    note($sformatf("eight_new_ids: %0d pairs sent %0d cycles after the beat, %0d a cycle later",
+                   8 - late, PAIR_LATENCY, late));
+    watch_on = 1'b0;
+    watch_beat.delete();
+    watch_sent.delete();
   endtask
 
   // ------------------------------------------------------------------
@@ -2446,6 +2737,7 @@ module sru_tb;
     run_chunk(chunk, 20000);
     wait_clk(600);
     apb_expect(ADDR_STATUS, 32'h11, 32'h1F, "STATUS idle after chunks");
+    paced_lookup();
 
     // Counter freeze
     note("apb: FREEZE held while idle, over a chunk and a configuration write");
@@ -3327,6 +3619,56 @@ module sru_tb;
     run_chunk(chunk, 20000);
   endtask
 
+  // Run a chunk on cleared counters and a cleared ERROR. Once CHUNKS counts the chunk, ERROR
+  // must hold its flags, and PERF_IDS then reads two IDs for each admitted edge.
+  task automatic run_counted_chunk(input sru_chunk chunk, input int timeout_cycles);
+    logic [31:0] start_count;
+    logic [31:0] count;
+    logic [31:0] data;
+    logic [1:0] flags;
+    int reads;
+    chunk.derive();
+    flags = {chunk.expected_edge_over, chunk.expected_node_over};
+
+    // Clear the counters and ERROR
+    clear_perf();
+    apb_write(ADDR_ERROR, 32'h3, 1'b0);
+    apb_expect(ADDR_ERROR, 32'h0, 32'h3, {chunk.name, ": ERROR before the chunk"});
+    apb_read(ADDR_CHUNKS, start_count);
+
+    // Poll CHUNKS until it counts the chunk, then read ERROR
+    send_chunk(chunk);
+    reads = 0;
+    do begin
+      apb_read(ADDR_CHUNKS, count);
+      reads++;
+    end while (count == start_count && reads < timeout_cycles / 20);
+    if (count == start_count) begin
+      fail($sformatf("%s: CHUNKS still %0d after %0d reads", chunk.name, count, reads));
+    end else begin
+      apb_read(ADDR_ERROR, data);
+      if (count != start_count + 1)
+        fail($sformatf("%s: CHUNKS went from %0d to %0d", chunk.name, start_count, count));
+      if (data[1:0] !== flags)
+        fail($sformatf("%s: ERROR reads %h once CHUNKS counts the chunk, expected EDGE_OVER %b and NODE_OVER %b",
+                       chunk.name, data, flags[1], flags[0]));
+    end
+
+    // Check the chunk and PERF_IDS
+    wait_checked(timeout_cycles, chunk.name);
+    if (last_checked != chunk)
+      fail($sformatf("chunk %s was never checked", chunk.name));
+    wait_pclk(40);
+    apb_read(ADDR_PERF_IDS, data);
+    if (data != 32'(2 * chunk.expected_edges))
+      fail($sformatf("%s: PERF_IDS %0d, expected %0d for %0d admitted edges (edge limit %0d, node limit %0d)",
+                     chunk.name, data, 2 * chunk.expected_edges, chunk.expected_edges,
+                     chunk.edge_limit, chunk.node_limit));
+    else
+      note($sformatf("%s: PERF_IDS %0d, error flags %b once CHUNKS counted it", chunk.name, data, flags));
+    apb_write(ADDR_ERROR, 32'h3, 1'b0);
+  endtask
+
   task automatic test_limits();
     sru_chunk chunk;
     sru_chunk repeat_chunk;
@@ -3347,7 +3689,7 @@ module sru_tb;
 
     note("limits: 1537 nodes");
     chunk = random_chunk("nodes_1537", MAX_EDGES, MAX_NODES + 1);
-    run_chunk(chunk, 40000);
+    run_counted_chunk(chunk, 40000);
     legal_chunk("legal_after_1537");
 
     note("limits: counter at 1532 when eight inserts meet");
@@ -3381,7 +3723,7 @@ module sru_tb;
     note("limits: 2049 edges, and limits above the maximum");
     set_limits(4095, 4095);
     chunk = random_chunk("edges_2049", MAX_EDGES + 1, 1200);
-    run_chunk(chunk, 40000);
+    run_counted_chunk(chunk, 40000);
     if (!chunk.expected_edge_over)
       fail("edges_2049 was built under the edge limit");
     legal_chunk("legal_after_2049");
@@ -3415,16 +3757,24 @@ module sru_tb;
     note("limits: NODE_LIMIT and EDGE_LIMIT lowered");
     set_limits(100, 120);
     chunk = random_chunk("lowered_limits", 200, 250);
-    run_chunk(chunk, 20000);
+    run_counted_chunk(chunk, 20000);
     set_limits(0, 2048);
     chunk = random_chunk("node_limit_zero", 60, 80);
-    run_chunk(chunk, 20000);
+    run_counted_chunk(chunk, 20000);
     set_limits(1536, 0);
     chunk = random_chunk("edge_limit_zero", 60, 80);
-    run_chunk(chunk, 20000);
+    run_counted_chunk(chunk, 20000);
     set_limits(1, 1);
     chunk = random_chunk("limits_one", 10, 15);
-    run_chunk(chunk, 20000);
+    run_counted_chunk(chunk, 20000);
+
+    // Eight edges over both limits: five admitted, and their ten IDs counted
+    set_limits(3, 5);
+    chunk = random_chunk("ids_over_both_limits", 8, 12);
+    chunk.derive();
+    if (!chunk.expected_node_over || !chunk.expected_edge_over || chunk.expected_edges != 5)
+      fail("ids_over_both_limits was not built over both limits");
+    run_counted_chunk(chunk, 20000);
     set_limits(MAX_NODES, MAX_EDGES);
     legal_chunk("legal_after_lowered");
     end join
@@ -3882,10 +4232,12 @@ module sru_tb;
     started = $realtime;
     mbist_request_now(1'b1);
     closed_arm();
+    opened_arm();
     request_cycle = cycle;
     send_chunk(behind);
     run_bist_to_end(400, status, last_busy);
     closed_judge("BIST behind a chunk");
+    opened_judge("BIST behind a chunk");
     check_bist(status, expected_failures(started, $realtime, "BIST behind a chunk"),
                "BIST behind a chunk");
     wait_checked(40000, "behind_bist");
@@ -3910,6 +4262,7 @@ module sru_tb;
       started = $realtime;
       mbist_request_now(1'b1);
       closed_arm();
+      opened_arm();
       request_cycle = cycle;
       repeat (delays[i])
         @(posedge clk);
@@ -3917,8 +4270,10 @@ module sru_tb;
       send_chunk(offered);
       run_bist_to_end(400, status, last_busy);
       closed_judge(offered.name);
+      opened_judge(offered.name);
       check_bist(status, expected_failures(started, $realtime, offered.name), offered.name);
       wait_checked(20000, offered.name);
+      no_new_run(status, offered.name);
       if (offered.first_beat_cycle != 0)
         note($sformatf("chunk %s started %0d clk edges after the request", offered.name,
                        offered.first_beat_cycle - request_cycle));
@@ -3932,6 +4287,7 @@ module sru_tb;
     started = $realtime;
     mbist_request_now(1'b1);
     closed_arm();
+    opened_arm();
     request_cycle = cycle;
     repeat (10)
       @(posedge clk);
@@ -3941,6 +4297,7 @@ module sru_tb;
     note($sformatf("BIST request cleared %0.0f ns after it was set", request_update_ns - started));
     run_bist_to_end(400, status, last_busy);
     closed_judge(offered.name);
+    opened_judge(offered.name);
     if (status[3:0] !== 4'b1010 || status[17:4] !== '0)
       fail($sformatf("after the request fell in the first settle window: BIST status %s",
                      status_text(status)));
@@ -4224,6 +4581,11 @@ module sru_tb;
     closed_open_ns = 0.0;
     closed_open_accept = 1'b0;
     edge_in_chunk = 1'b0;
+    watch_on = 1'b0;
+    watch_clock = 0;
+    bist_poll_on = 1'b0;
+    bist_poll_done = 1'b1;
+    bist_idle_read_ns = 0.0;
 
     // Read the plusargs
     if (!$value$plusargs("test=%s", test_name))

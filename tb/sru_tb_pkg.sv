@@ -251,6 +251,7 @@ package sru_tb_pkg;
     logic [31:0] beat_keep [$];
     bit beat_last [$];
     int beat_wait_pairs [$];
+    int beat_gap [$];
     bit noisy_keep;
 
     logic [31:0] edge_src [$];
@@ -313,6 +314,12 @@ package sru_tb_pkg;
       beat_keep.push_back(keep);
       beat_last.push_back(last);
       beat_wait_pairs.push_back(wait_pairs);
+      beat_gap.push_back(0);
+    endfunction
+
+    // Hold a beat until this many cycles have passed since the beat before was accepted
+    function void set_gap(int beat, int cycles);
+      beat_gap[beat] = cycles;
     endfunction
 
     // Pack edges four to a beat
