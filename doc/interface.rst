@@ -169,7 +169,8 @@ global ID in ``tdata[64f+31:64f]`` and the local ID, zero-extended, in ``tdata[6
 upward, so that ``tkeep`` is ``32'h000000FF``, ``32'h0000FFFF``, ``32'h00FFFFFF`` or
 ``32'hFFFFFFFF``. A beat is sent as soon as one pair is ready, so beats are often partial. With
 ``m_node_tready`` high, the pair of a new ID that meets no contention is sent 8 cycles after
-its edge beat is accepted.
+its edge beat is accepted. A beat holds four pairs, so when more than four new IDs of one edge
+beat are ready together, the others are sent a cycle later.
 ``tlast`` is 0 on pair beats.
 
 After the last pair of a chunk comes one status beat with ``tlast`` = 1 and
