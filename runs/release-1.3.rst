@@ -128,6 +128,24 @@ All three passed with no violation, as did the release run's draw. Counted by th
 window's layout, the four draws covered 229 distinct windows of the 470. The other 241 were not
 checked.
 
+Testbench checks added after the release run
+--------------------------------------------
+
+The testbench then gained checks of statements that the interface document now makes: the pair
+latency of a new ID in a quiet core (8 cycles, every beat position towards every home bank),
+``PERF_IDS`` (two IDs for each admitted edge), ``PERF_CYCLES`` against the input's span and
+pauses, ``ERROR`` once ``CHUNKS`` counts a chunk, and the input's reopening at done with the run
+request still set. The bench items stay 17. On the release layout in the project's build
+folder, ``signoff run --only lock,design,bench,coverage,mutants`` and ``--only gatesim`` passed
+with these checks::
+
+    PASS  bench        17 of 17 items passed, 219 s
+    PASS  mutants      2 of 2 items passed, 616 s
+    PASS  gatesim      24 of 24 items passed, 829 s
+
+The mutant draw and its five survivors, the coverage and the bench figures were those of the
+release run. A release run with these checks was not made.
+
 Not checked
 -----------
 

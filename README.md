@@ -51,7 +51,7 @@ enables free (record `runs/views-clock-gates.rst`); sign-off's own constraints a
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
-The test command `make ci` (`.ci/run`) passed in 16 minutes in a fresh clone of commit e5b5a17
+The test command `make ci` (`.ci/run`) passed in 17 minutes in a fresh clone of commit 381741b
 with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
 coverage, the flow through placement with its checks, equivalence of the placed netlist and
 the early sign-off. The CI of the previous landing (8b3202a) passed in 939 s.
@@ -95,8 +95,10 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   copy can show both busy bits 0 mid-chunk; `ERROR` can show a chunk's error one status copy
   before `CHUNKS` counts it; MBIST_STATUS results have no reset value at power-up until 1,023
   cycles after `rst_n`; a BIST request cleared after the run has taken its result no longer
-  aborts it. These were measured in probe simulations that were not kept, and no testbench test
-  holds them.
+  aborts it. These four were measured in probe simulations that were not kept, and no
+  testbench test holds them. The testbench does hold the other new statements: the pair latency
+  of a new ID, `PERF_IDS`, `PERF_CYCLES`, `ERROR` once `CHUNKS` counts a chunk, and the input's
+  reopening at done with the request still set.
 - The hand-off views are read back in OpenROAD's timer only. The TT views were added after the
   release run and read back on the same layout in the project's build folder (all 18 figures
   within 2.4 ps of sign-off), not in a release run.
