@@ -98,7 +98,10 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   aborts it. These four were measured in probe simulations that were not kept, and no
   testbench test holds them. The testbench does hold the other new statements: the pair latency
   of a new ID, `PERF_IDS`, `PERF_CYCLES`, `ERROR` once `CHUNKS` counts a chunk, and the input's
-  reopening at done with the request still set.
+  reopening at done with the request still set. Two of these checks are loose: the reopening is
+  judged against `STATUS` reads over APB, whose copy can be 16 `pclk` cycles old, so an input
+  that opened up to about 190 `clk` cycles late would pass, and `PERF_CYCLES` is held exactly
+  for the input's pauses but only within a 9-cycle window after its last beat.
 - The hand-off views are read back in OpenROAD's timer only. The TT views were added after the
   release run and read back on the same layout in the project's build folder (all 18 figures
   within 2.4 ps of sign-off), not in a release run.
