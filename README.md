@@ -94,8 +94,8 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   user may not expect: `STATUS.BACKEND_BUSY` has two one-cycle gaps within a chunk, so a status
   copy can show both busy bits 0 mid-chunk; `ERROR` can show a chunk's error one status copy
   before `CHUNKS` counts it; MBIST_STATUS results have no reset value at power-up until 1,023
-  cycles after `rst_n`; a BIST request cleared after the run has taken its result no longer
-  aborts it. These four were measured in probe simulations that were not kept, and no
+  cycles after `rst_n`; a BIST request cleared after the run has taken its result does not
+  abort it. These four were measured in probe simulations that were not kept, and no
   testbench test holds them. The testbench does hold the other new statements: the pair latency
   of a new ID, `PERF_IDS`, `PERF_CYCLES`, `ERROR` once `CHUNKS` counts a chunk, and the input's
   reopening at done with the request still set. Two of these checks are loose: the reopening is
