@@ -2280,6 +2280,124 @@ module sru_tb;
   // ------------------------------------------------------------------
   // TAP
 
+  // Set the run request, let the march start, and reset the TAP by tms or by trst_n. The
+  // request must capture as 0 afterwards, and the run must end aborted.
+  task automatic request_cleared_by_reset(input bit by_trst);
+    logic [63:0] captured;
+    logic [17:0] status;
+    longint last_busy;
+    string what;
+    what = by_trst ? "trst_n" : "five cycles of tms high";
+    note($sformatf("tap: BIST request cleared in the march by Test-Logic-Reset through %s", what));
+    mbist_request(1'b1);
+
+    // Read the request back, shifting in 1 so that Update-DR keeps it
+    tap_data(64'h1, 1, captured);
+    if (captured[0] !== 1'b1)
+      fail($sformatf("%s: Capture-DR of MBIST_CTRL reads the run request as %b just after it was set",
+                     what, captured[0]));
+
+    // Wait for the march
+    #(3000);
+    mbist_status(status);
+    if (status !== 18'b01)
+      fail($sformatf("%s: BIST status %s 3 us after the request, expected busy alone", what,
+                     status_text(status)));
+
+    // Reach Test-Logic-Reset
+    if (by_trst) begin
+      @(negedge tck);
+      #(7.0);
+      trst_n = 1'b0;
+      #(1.0);
+      trst_n = 1'b1;
+      tap_move(1'b0);
+      tap_ir_known = 1'b1;
+      tap_ir_current = IR_IDCODE;
+    end else begin
+      tap_reset();
+    end
+
+    // Read the request back, shifting in 0
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(64'h0, 1, captured);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("%s: Capture-DR of MBIST_CTRL reads the run request as %b after Test-Logic-Reset, expected 0",
+                     what, captured[0]));
+
+    // Check that the run ended aborted
+    run_bist_to_end(100, status, last_busy);
+    if (status !== 18'b1010)
+      fail($sformatf("%s: BIST status %s after Test-Logic-Reset in the march, expected done and aborted alone",
+                     what, status_text(status)));
+    else
+      note($sformatf("%s: request read back as 0, run ended with %s", what, status_text(status)));
+  endtask
+
+  // Clear the request in the closing settle window, after the run has released the macros and
+  // the tables are swept. The run must end as if the request were still set. CLEAN is 1 before
+  // the run and falls only when the core hands the macros over, so wait for that fall first.
+  task automatic request_cleared_after_result();
+    logic [31:0] data;
+    logic [17:0] status;
+    logic [13:0] failing;
+    longint last_busy;
+    realtime started;
+    realtime swept_ns;
+    realtime cleared_ns;
+    bit handed;
+    bit swept;
+    string what;
+    what = "request cleared after the result";
+    note("tap: BIST request cleared in the closing settle window");
+    wait_clean(what);
+    mbist_request(1'b1);
+    started = $realtime;
+
+    // Poll STATUS for the hand-over, then for clean tables with BIST still busy
+    handed = 1'b0;
+    swept = 1'b0;
+    while (!swept && $realtime - started < 60000.0) begin
+      wait_pclk(4);
+      apb_read(ADDR_STATUS, data);
+      if (data[3] === 1'b1 && data[0] === 1'b0)
+        handed = 1'b1;
+      else if (handed && data[3] === 1'b1 && data[0] === 1'b1)
+        swept = 1'b1;
+      else if (handed)
+        break;
+    end
+    if (!swept) begin
+      fail($sformatf("%s: no STATUS read showed clean tables with BIST busy after the hand-over (STATUS %h, hand-over seen %b)",
+                     what, data, handed));
+      mbist_request(1'b0);
+      return;
+    end
+    swept_ns = $realtime;
+
+    // Clear the request, and check from a copy taken after the core saw it that the run
+    // had not yet set done
+    mbist_request_now(1'b0);
+    cleared_ns = request_update_ns;
+    #(BIST_CLOSE_EDGES * period_ns + 16 * 10.0);
+    apb_read(ADDR_STATUS, data);
+    if (data[3] !== 1'b1)
+      fail($sformatf("%s: STATUS %h %0.0f ns after the request fell, the run had set done before it, so the closing window was missed",
+                     what, data, $realtime - cleared_ns));
+    else
+      note($sformatf("%s: request cleared %0.0f ns after STATUS showed the tables swept, BIST still busy",
+                     what, cleared_ns - swept_ns));
+
+    // Check that done comes with the result of a run left to end
+    run_bist_to_end(100, status, last_busy);
+    failing = expected_failures(started, $realtime, what);
+    if (status !== {failing, 1'b0, failing == '0, 1'b1, 1'b0})
+      fail($sformatf("%s: BIST status %s, expected done, pass %b, aborted 0 and fail %b", what,
+                     status_text(status), failing == '0, failing));
+    else
+      note($sformatf("%s: run ended with %s", what, status_text(status)));
+  endtask
+
   task automatic test_tap();
     logic [639:0] captured;
     logic [639:0] data;
@@ -2381,6 +2499,11 @@ module sru_tb;
     @(negedge tck);
     chain_on = 1'b0;
     tap_reset();
+
+    // Run request against Test-Logic-Reset and a late clear
+    request_cleared_by_reset(1'b0);
+    request_cleared_by_reset(1'b1);
+    request_cleared_after_result();
 
     // Function is untouched
     chunk = random_chunk("after_tap", 100, 150);
@@ -3244,6 +3367,7 @@ module sru_tb;
     realtime origin;
     realtime sent_ns;
     realtime ready_ns;
+    realtime apb_rise_ns;
     string name;
     string length;
     name = $sformatf("powerup_short_preset_freeze_%0d", stale_freeze);
@@ -3291,6 +3415,7 @@ module sru_tb;
     if (!long_apb_reset) begin
       #(45.0 - ($realtime - origin));
       preset_n = 1'b1;
+      apb_rise_ns = $realtime;
       wait_pclk(2);
       sent_ns = $realtime;
     end
@@ -3300,6 +3425,7 @@ module sru_tb;
     if (long_apb_reset) begin
       #(2000.0 - ($realtime - origin));
       preset_n = 1'b1;
+      apb_rise_ns = $realtime;
       wait_pclk(2);
       sent_ns = $realtime;
     end
@@ -3317,6 +3443,12 @@ module sru_tb;
       if (ready_ns < sent_ns + 2.0 * period_ns)
         fail($sformatf("%s: s_edge_tready rose %0.1f ns after the resets, before the configuration sent after preset_n rose could reach the core (%0.1f ns)",
                        name, ready_ns - origin, sent_ns + 2.0 * period_ns - origin));
+
+      // Bound it from preset_n, the later reset. The edge count is taken where the monitor
+      // samples the rise, one clk cycle after it.
+      if (ready_ns - period_ns - apb_rise_ns > RELOAD_CLK * period_ns + RELOAD_PCLK * 10.0 + 0.001)
+        fail($sformatf("%s: s_edge_tready rose %0.1f ns after preset_n, the later reset, bound %0d clk plus %0d pclk cycles",
+                       name, ready_ns - period_ns - apb_rise_ns, RELOAD_CLK, RELOAD_PCLK));
     end
 
     // Check that the reset sweep was counted, with FREEZE at its reset value
@@ -3404,6 +3536,64 @@ module sru_tb;
 
     // Run a chunk after it
     chunk = random_chunk(held ? "after_reset_abort" : "after_run_from_reset", 300, 400);
+    run_chunk(chunk, 30000);
+  endtask
+
+  // Both resets together, preset_n released well after rst_n. The core waits for the
+  // configuration sent after preset_n rises, so the ready bound counts from that rise.
+  task automatic ready_after_late_preset(input real lag_ns);
+    sru_chunk chunk;
+    realtime core_rise_ns;
+    realtime apb_rise_ns;
+    realtime ready_ns;
+    real bound_ns;
+    string name;
+    name = $sformatf("preset_n_%0.0f_ns_after_rst_n", lag_ns);
+    note($sformatf("resets: rst_n and preset_n together, preset_n released %0.1f ns after rst_n", lag_ns));
+    bound_ns = RELOAD_CLK * period_ns + RELOAD_PCLK * 10.0;
+    wait_checked(30000, name);
+
+    // Assert both, release rst_n, then preset_n after the lag
+    @(posedge clk);
+    #(0.35 * period_ns);
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    apb_rise_ns = 0.0;
+    ready_ns = 0.0;
+    fork
+      begin
+        #(lag_ns);
+        preset_n = 1'b1;
+        apb_rise_ns = $realtime;
+      end
+      while (ready_ns == 0.0 && $realtime < core_rise_ns + lag_ns + 4.0 * bound_ns) begin
+        @(s_edge_tready or posedge clk);
+        if (s_edge_tready === 1'b1)
+          ready_ns = $realtime;
+      end
+    join
+    config_defaults();
+
+    // Check the rise against preset_n's release
+    if (ready_ns == 0.0)
+      fail($sformatf("%s: s_edge_tready still low %0.0f ns after preset_n rose", name,
+                     $realtime - apb_rise_ns));
+    else if (ready_ns <= apb_rise_ns)
+      fail($sformatf("%s: s_edge_tready rose %0.1f ns after rst_n, before preset_n rose and the configuration could be sent",
+                     name, ready_ns - core_rise_ns));
+    else if (ready_ns - apb_rise_ns > bound_ns + 0.001)
+      fail($sformatf("%s: s_edge_tready rose %0.1f ns after preset_n, the later reset, bound %0d clk plus %0d pclk cycles (%0.0f ns)",
+                     name, ready_ns - apb_rise_ns, RELOAD_CLK, RELOAD_PCLK, bound_ns));
+    else
+      note($sformatf("%s: s_edge_tready rose %0.1f ns after preset_n and %0.1f ns after rst_n, bound %0.0f ns from the later",
+                     name, ready_ns - apb_rise_ns, ready_ns - core_rise_ns, bound_ns));
+
+    // Run a chunk behind it
+    wait_pclk(40);
+    chunk = random_chunk({name, "_check"}, 300, 400);
     run_chunk(chunk, 30000);
   endtask
 
@@ -3577,6 +3767,10 @@ module sru_tb;
     wait_pclk(40);
     chunk = random_chunk("after_all_resets", 500, 950);
     run_chunk(chunk, 30000);
+
+    // preset_n released well after rst_n
+    ready_after_late_preset(400.0);
+    ready_after_late_preset(1303.7);
 
     // rst_n in scan mode, where it bypasses the synchronizer: the core must reset while the
     // pin is low, and run again while scan_mode stays high once it is released
