@@ -134,14 +134,18 @@ Testbench checks added after the release run
 The testbench then gained checks of statements that the interface document now makes: the pair
 latency of a new ID in a quiet core (8 cycles, every beat position towards every home bank),
 ``PERF_IDS`` (two IDs for each admitted edge), ``PERF_CYCLES`` against the input's span and
-pauses, ``ERROR`` once ``CHUNKS`` counts a chunk, and the input's reopening at done with the run
-request still set. The bench items stay 17. On the release layout in the project's build
-folder, ``signoff run --only lock,design,bench,coverage,mutants`` and ``--only gatesim`` passed
-with these checks::
+pauses, ``ERROR`` once ``CHUNKS`` counts a chunk, the input's reopening at done with the run
+request still set, a run request cleared in the closing settle window (the run ends with pass
+and no abort), Test-Logic-Reset by ``tms`` and by ``trst_n`` clearing the request, and the
+``s_edge_tready`` bound counted from a ``preset_n`` released 400 ns and 1.3 us after ``rst_n``.
+The bench items stay 17. On the release layout in the project's build
+folder, ``signoff run --only lock,design,bench,coverage,mutants,gatesim`` passed with all of
+these checks::
 
-    PASS  bench        17 of 17 items passed, 219 s
-    PASS  mutants      2 of 2 items passed, 616 s
-    PASS  gatesim      24 of 24 items passed, 829 s
+    PASS  coverage     3 of 3 items passed, 253 s
+    PASS  bench        17 of 17 items passed, 255 s
+    PASS  mutants      2 of 2 items passed, 732 s
+    PASS  gatesim      24 of 24 items passed, 889 s
 
 The mutant draw and its five survivors, the coverage and the bench figures were those of the
 release run. A release run with these checks was not made.

@@ -95,10 +95,13 @@ Open, and not checked (details in `doc/integration.rst` and the records):
   copy can show both busy bits 0 mid-chunk; `ERROR` can show a chunk's error one status copy
   before `CHUNKS` counts it; MBIST_STATUS results have no reset value at power-up until 1,023
   cycles after `rst_n`; a BIST request cleared after the run has taken its result does not
-  abort it. These four were measured in probe simulations that were not kept, and no
-  testbench test holds them. The testbench does hold the other new statements: the pair latency
-  of a new ID, `PERF_IDS`, `PERF_CYCLES`, `ERROR` once `CHUNKS` counts a chunk, and the input's
-  reopening at done with the request still set. Two of these checks are loose: the reopening is
+  abort it. The first three were measured in probe simulations that were not kept, and no
+  testbench test holds them. The testbench does hold the other new statements: the late clear
+  (in the closing settle window only, not just after the result is taken), Test-Logic-Reset
+  clearing the request by `tms` and by `trst_n`, the `s_edge_tready` bound counted from a late
+  `preset_n`, the pair latency of a new ID, `PERF_IDS`, `PERF_CYCLES`, `ERROR` once `CHUNKS`
+  counts a chunk, and the input's reopening at done with the request still set. Two of these
+  checks are loose: the reopening is
   judged against `STATUS` reads over APB, whose copy can be 16 `pclk` cycles old, so an input
   that opened up to about 190 `clk` cycles late would pass, and `PERF_CYCLES` is held exactly
   for the input's pauses but only within a 9-cycle window after its last beat.
