@@ -51,7 +51,7 @@ enables free (record `runs/views-clock-gates.rst`); sign-off's own constraints a
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
-The test command `make ci` (`.ci/run`) passed in 17 minutes in a fresh clone of commit 381741b
+The test command `make ci` (`.ci/run`) passed in 15 minutes in a fresh clone of commit 727fe2e
 with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
 coverage, the flow through placement with its checks, equivalence of the placed netlist and
 the early sign-off. The CI of the previous landing (8b3202a) passed in 939 s.
