@@ -73,6 +73,12 @@ module sru_tb;
   localparam int PACE_LONG_BEAT = 33;
   localparam int PACE_LONG_GAP = 600;
 
+  // Input stall count: full beats back to back, and the cycles after a last beat of four edges
+  // in which its chunk is surely still in lookup
+  localparam int STALL_EDGES = 256;
+  localparam int STALL_CHUNKS = 3;
+  localparam int LOOKUP_TAIL_CYCLES = 5;
+
   // Chain neighbours before and after this block
   localparam int CHAIN_BEFORE = 7;
   localparam int CHAIN_MODELS = 15;
@@ -347,6 +353,20 @@ module sru_tb;
   longint watch_clock;
   longint watch_beat [logic [31:0]];
   longint watch_sent [logic [31:0]];
+
+  // Input stall cycles at the port while counted: those inside a chunk, and for each first
+  // beat that waited outside one, its wait, the part of it before the node map status beat of
+  // the chunk ahead, and whether the wait began right after a last beat
+  bit stall_on;
+  bit stall_in_chunk;
+  bit stall_after_last;
+  bit stall_numbering;
+  int stall_inside;
+  int stall_waited;
+  int stall_waited_open;
+  int stall_wait [$];
+  int stall_wait_open [$];
+  bit stall_wait_follows [$];
 
   // STATUS polled over a BIST run: the first read of BIST_BUSY 0 after a read of 1
   bit bist_poll_on;
@@ -716,6 +736,44 @@ module sru_tb;
           if (m_node_tkeep[8*f] === 1'b1 && !watch_sent.exists(id))
             watch_sent[id] = watch_clock;
         end
+    end
+  end
+
+  // Count input stall cycles
+  always @(posedge clk) begin : stall_monitor
+    if (rst_n !== 1'b1) begin
+      stall_in_chunk = 1'b0;
+      stall_after_last = 1'b0;
+      stall_numbering = 1'b0;
+      stall_waited = 0;
+      stall_waited_open = 0;
+    end else begin
+      if (m_node_tvalid === 1'b1 && m_node_tready === 1'b1 && m_node_tlast === 1'b1)
+        stall_numbering = 1'b0;
+      if (stall_on && s_edge_tvalid === 1'b1 && s_edge_tready === 1'b0) begin
+        if (stall_in_chunk) begin
+          stall_inside++;
+        end else begin
+          stall_waited++;
+          if (stall_numbering)
+            stall_waited_open++;
+        end
+      end
+      if (s_edge_tvalid === 1'b1 && s_edge_tready === 1'b1) begin
+        if (stall_on && !stall_in_chunk && stall_waited > 0) begin
+          stall_wait.push_back(stall_waited);
+          stall_wait_open.push_back(stall_waited_open);
+          stall_wait_follows.push_back(stall_after_last);
+        end
+        if (!stall_in_chunk)
+          stall_numbering = 1'b1;
+        stall_waited = 0;
+        stall_waited_open = 0;
+        stall_in_chunk = s_edge_tlast !== 1'b1;
+        stall_after_last = s_edge_tlast === 1'b1;
+      end else if (s_edge_tvalid !== 1'b1) begin
+        stall_after_last = 1'b0;
+      end
     end
   end
 
@@ -2703,6 +2761,87 @@ module sru_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Input stall count
+
+  function automatic void stall_start();
+    stall_inside = 0;
+    stall_waited = 0;
+    stall_waited_open = 0;
+    stall_wait.delete();
+    stall_wait_open.delete();
+    stall_wait_follows.delete();
+    stall_on = 1'b1;
+  endfunction
+
+  // PERF_STALL against the stall cycles counted at the input from a clear to the read. Full
+  // beats sent back to back stall, because lookup resolves at most two IDs a cycle and a beat
+  // carries eight.
+  task automatic stall_count();
+    logic [31:0] stall;
+    longint low;
+    longint high;
+    int follows;
+    string waits;
+
+    // Count one chunk sent to an idle core. It is in lookup from its first beat to past its
+    // last, and no other chunk is, so the register must match the count exactly.
+    note("apb: PERF_STALL over one chunk of full beats sent back to back");
+    wait_checked(20000, "before the stall count");
+    stall_start();
+    clear_perf();
+    wait_core_ready(2000, "before the stall count");
+    run_chunk(random_chunk("stall_single", STALL_EDGES, STALL_EDGES), 20000);
+    wait_pclk(40);
+    apb_read(ADDR_PERF_STALL, stall);
+    stall_on = 1'b0;
+    note($sformatf("stall_single: PERF_STALL %0d, %0d stall cycles counted at the input",
+                   stall, stall_inside));
+    if (stall_inside == 0)
+      fail("stall_single: the input never stalled, so PERF_STALL went untested");
+    if (stall != stall_inside)
+      fail($sformatf("stall_single: PERF_STALL reads %0d, expected the %0d stall cycles counted at the input",
+                     stall, stall_inside));
+
+    // A first beat that waits behind a chunk is counted only while that chunk is in lookup,
+    // whose end the ports do not show. The five cycles after its last beat are surely in
+    // lookup, because a probe takes seven cycles. The chunk has left lookup before its node
+    // map status beat, because that beat carries the number of nodes, which is known only
+    // once every ID has its result.
+    note("apb: PERF_STALL over chunks back to back, first beats waiting behind a lookup");
+    stall_start();
+    clear_perf();
+    wait_core_ready(2000, "before the stall count");
+    for (int index = 0; index < STALL_CHUNKS; index++)
+      send_chunk(random_chunk($sformatf("stall_queued_%0d", index), STALL_EDGES, STALL_EDGES));
+    wait_checked(60000, "stall_queued");
+    wait_pclk(40);
+    apb_read(ADDR_PERF_STALL, stall);
+    stall_on = 1'b0;
+    low = stall_inside;
+    high = stall_inside;
+    follows = 0;
+    waits = "";
+    foreach (stall_wait[i]) begin
+      if (stall_wait_follows[i]) begin
+        follows++;
+        low += stall_wait_open[i] < LOOKUP_TAIL_CYCLES ? stall_wait_open[i] : LOOKUP_TAIL_CYCLES;
+      end
+      high += stall_wait_open[i];
+      waits = {waits, $sformatf(" %0d (%0d)", stall_wait[i], stall_wait_open[i])};
+    end
+    note($sformatf("stall_queued: PERF_STALL %0d, %0d stall cycles inside chunks, first beats waited%s cycles (before the node map status beat ahead), bounds %0d to %0d",
+                   stall, stall_inside, waits, low, high));
+    if (stall_inside == 0)
+      fail("stall_queued: the input never stalled inside a chunk");
+    if (follows < STALL_CHUNKS - 1)
+      fail($sformatf("stall_queued: %0d first beats waited right behind a last beat, expected %0d",
+                     follows, STALL_CHUNKS - 1));
+    if (longint'(stall) < low || longint'(stall) > high)
+      fail($sformatf("stall_queued: PERF_STALL reads %0d, expected %0d to %0d from the stall cycles counted at the input",
+                     stall, low, high));
+  endtask
+
+  // ------------------------------------------------------------------
   // APB registers
 
   task automatic test_apb();
@@ -2971,6 +3110,7 @@ module sru_tb;
     apb_expect(ADDR_PERF_IDS, 32'(2 * chunk.expected_edges), 32'hFFFFFFFF,
                "PERF_IDS after CLEAR alone while frozen");
     apb_expect(ADDR_STATUS, 32'h0, 32'h20, "STATUS.PERF_FROZEN after CLEAR alone");
+    stall_count();
     end join
   endtask
 
@@ -4777,6 +4917,7 @@ module sru_tb;
     edge_in_chunk = 1'b0;
     watch_on = 1'b0;
     watch_clock = 0;
+    stall_on = 1'b0;
     bist_poll_on = 1'b0;
     bist_poll_done = 1'b1;
     bist_idle_read_ns = 0.0;
