@@ -186,3 +186,69 @@ not name:
   and the term is not used.
 
 Both were reasoned from the RTL, not run; no test at the ports was found that shows either.
+
+A fault outside the draw
+------------------------
+
+The sign-off command does not draw this one-line fault: the word address of ``PERF_STALL`` in
+``sru_apb`` declared three bits wide (``localparam [2:0] ADDR_PERF_STALL = 4'hE``). The value
+truncates to 6, which the read-data case already decodes as ``CHUNKS``, so a read of 0x038
+falls to the default and returns 0.
+
+The ``apb`` run ends with two stall counts that catch it. The testbench counts the
+``clk`` cycles with ``s_edge_tvalid`` high and ``s_edge_tready`` low at the ports, from a
+``CLEAR`` to the read, while full beats go in back to back, and reads the register 40 ``pclk``
+cycles after the last status beat. For one chunk sent to an idle core the register must equal
+the count. For three chunks in a row each first beat waits behind the chunk ahead, and the ports
+do not show when that chunk leaves lookup. The register must then lie between the stalls inside
+the chunks plus the first five cycles of each wait (a probe takes seven) and the stalls inside
+plus each wait up to the node map status beat of the chunk ahead. Both cases fail when the
+input never stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - Case
+     - Counted at the ports
+     - ``PERF_STALL``
+     - With the fault
+   * - One chunk
+     - 139
+     - 139
+     - 0, fails
+   * - Three chunks
+     - 405 inside the chunks, waits of 579 and 591 with 17 and 20 before the status beat ahead,
+       bounds 415 to 442
+     - 438
+     - 0, fails
+
+The figures are those of seed 1, the same in the RTL run and on both netlists of ``gatesim``.
+With the fault planted in a scratch copy of the RTL, which was not kept, ``signoff run --only
+bench`` failed ``apb`` alone, with both messages::
+
+    ERROR stall_single: PERF_STALL reads 0, expected the 139 stall cycles counted at the input
+    ERROR stall_queued: PERF_STALL reads 0, expected 415 to 442 from the stall cycles counted at the input
+    FAIL  bench        16 of 17 items passed, 167 s
+
+Seeds 2 and 3 passed on the design, in one-off runs of ``apb``.
+
+``signoff run --only lock,design,bench,coverage,mutants,gatesim`` then passed on the release
+1.3 layout, rebuilt from an empty build folder::
+
+    PASS  bench        17 of 17 items passed, 231 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  gatesim      24 of 24 items passed, 901 s
+    PASS  mutants      2 of 2 items passed, 918 s
+
+Coverage stays at 98.7% of lines and 97.2% of branches, and the draw's survivors are the same
+five (18, 26, 96, 102 and 103). The wall times that the bench's twelve runs report add up to
+34.6 s in this run (``apb`` 1.9 s), close to the 40 s in which the sign-off command asks all
+runs together to finish. The new counts add about 0.2 s to ``apb``.
+
+The upper bound rests on an argument, not a statement of the specification: the node map
+status beat carries the chunk's node count, which is known only once every ID has its result,
+so the chunk has left lookup by then. In the RTL the last counted cycle falls three cycles
+before that beat. ``PERF_STALL`` is counted from a registered flag and ``PERF_CYCLES`` from
+the lookup state itself, so at a ``CLEAR`` or ``FREEZE`` edge the two take events one cycle
+apart. That lies within the take-up that the interface document gives and no check covers it.

@@ -150,6 +150,19 @@ these checks::
 The mutant draw and its five survivors, the coverage and the bench figures were those of the
 release run. A release run with these checks was not made.
 
+Later still, ``apb`` gained two counts of ``PERF_STALL`` against the input stalls counted at
+the ports (record ``mutant-survivors``, section A fault outside the draw). On a machine that
+held no earlier build, ``make gds`` from an empty build folder at 8 threads rebuilt the DEF,
+the final netlist and the GDS with the sha256 sums above in 12 minutes, and the same six
+checks passed on that layout with the new counts::
+
+    PASS  bench        17 of 17 items passed, 231 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  gatesim      24 of 24 items passed, 901 s
+    PASS  mutants      2 of 2 items passed, 918 s
+
+Coverage, the mutant survivors and the bench figures again equal those of the release run.
+
 Not checked
 -----------
 

@@ -51,6 +51,15 @@ enables free (record `runs/views-clock-gates.rst`); sign-off's own constraints a
 Figures of the SRAMs' power and timing rest on their stated full-rate power and typical-only
 views, so power and IR drop are estimates.
 
+The testbench's `apb` run now holds `PERF_STALL` to the input stalls that it counts at the
+ports: exactly over one chunk, and within bounds over chunks back to back, whose lookup end the
+ports do not show (record `runs/mutant-survivors.rst`, section A fault outside the draw). Both
+fail on a decode fault that makes `PERF_STALL` read 0. The counts were added after the release
+run. On a machine with no earlier build, `make gds` rebuilt the release's DEF,
+netlist and GDS byte for byte, and `signoff run --only lock,design,bench,coverage,mutants,gatesim`
+passed on them with the new counts, with the release's coverage, mutant survivors and bench
+figures (record `runs/release-1.3.rst`).
+
 The test command `make ci` (`.ci/run`) passed in 15 minutes in a fresh clone of commit 727fe2e
 with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
 coverage, the flow through placement with its checks, equivalence of the placed netlist and
