@@ -60,10 +60,10 @@ netlist and GDS byte for byte, and `signoff run --only lock,design,bench,coverag
 passed on them with the new counts, with the release's coverage, mutant survivors and bench
 figures (record `runs/release-1.3.rst`).
 
-The test command `make ci` (`.ci/run`) passed in 15 minutes in a fresh clone of commit 727fe2e
+The test command `make ci` (`.ci/run`) passed in 16 minutes in a fresh clone of commit 1654bdc
 with an empty `HOME` and an empty build folder, at 8 threads: function checks with mutants and
 coverage, the flow through placement with its checks, equivalence of the placed netlist and
-the early sign-off. The CI of the previous landing (8b3202a) passed in 939 s.
+the early sign-off. The CI of the previous landing (a075181) passed in 1052 s.
 
 Closed: every target below, the goals of release 1.1, the three defects of release 1.2, the
 lookup goal measured in the specification's window near three quarters full, DR-12, the
